@@ -1,0 +1,152 @@
+.. ===========================================================================
+.. design_review.rst  review findings and their cover
+.. ===========================================================================
+
+================================
+Lisboa-MWS Design Review Record
+================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below is a case that fails on the plan as it stood, with its
+severity, the fix now in the specification (doc/plan.rst) and the test or run
+that covers it. Runs are those of the verification plan
+(doc/verification.rst, section 4). DR-1 to DR-13 come from the first review,
+and DR-14 to DR-17 from a second reading of the same plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - DR-1
+     - Fetch windows that stall a cycle at each change of row set add one
+       cycle a row, 495,360 cycles a band against 492,000.
+     - Serious
+     - Each window holds words b-1 to b+1, fetches b+2 every cycle, loads a
+       new row in the free beats before its first use and preloads the next
+       row's first words (plan, section 8).
+     - workload: band_cycles, assertion that m_pix_tvalid never drops at
+       full rate
+   * - DR-2
+     - An in-order write queue loses a cycle whenever a read skips or
+       doubles a word, fills, and drops tready (about 499,000 cycles).
+     - Serious
+     - The queue writes whichever of its two oldest words falls in the
+       macro that the read leaves free (plan, section 8).
+     - workload: assertion that both pixel tready stay high
+   * - DR-3
+     - Sizing to the 80,000-cell estimate could choose 3 lanes (655,360
+       cycles a band) or an idle fifth lane.
+     - Serious
+     - Four lanes are built; the first synthesis corrects the size estimate
+       instead (plan, section 2).
+     - first synthesis record in runs/
+   * - DR-4
+     - 24-bit coefficients need 360 bits a row against a 256-bit word.
+     - Serious
+     - K, Cx and Cy are 17-bit fields, 255 bits a row (plan, sections 6.3
+       and 6.6).
+     - workload; edges (one cell of full-confidence matches, a vertex with
+       no weight)
+   * - DR-5
+     - Registered ready inputs lose or repeat a beat when ready changes.
+     - Serious
+     - m_pix_tready, s_axil_bready and s_axil_rready drive their output
+       registers' load enables (interface, section 1).
+     - backpressure: protocol checkers and beat counts
+   * - DR-6
+     - A seam with no matches never ends its list and hangs the block.
+     - Serious
+     - An empty seam is one beat of confidence zero with tlast (plan,
+       section 5.2).
+     - edges: seam 1 empty
+   * - DR-7
+     - A write of ls between the reciprocal pass and the sweeps makes a
+       vertex without matches grow about 1.9 times a sweep.
+     - Serious
+     - ls, lt and the threshold are copied at the start of a solve (plan,
+       section 6.1).
+     - cfg_reset: SMOOTH written and cfg_rst_n asserted during solves
+   * - DR-8
+     - A core reset in mid-band accepts a beat in reset and then
+       deadlocks on the rest of the old band.
+     - Serious
+     - Ready and valid fall at a clock edge before the logic resets; after
+       a core reset the block discards all input until START (plan,
+       sections 3.2 and 5.1; superseded in part by DR-15 and DR-16).
+     - core_reset
+   * - DR-9
+     - The largest displacement rounds to exactly four pixels and reads a
+       row or word outside the window.
+     - Minor
+     - The rounded half displacement is clamped to 4 - 1/64 pixel (plan,
+       section 7.1).
+     - edges: disparities at both ends of the range
+   * - DR-10
+     - A queue at seven words with a beat in the port register takes one
+       beat too many.
+     - Minor
+     - The port register counts as a queue entry and tready follows the
+       occupancy after the edge (interface, section 1).
+     - backpressure: long output stall with beat counts
+   * - DR-11
+     - Rows 4,032 to 4,095 wrap onto vertex row 0.
+     - Minor
+     - Matches outside the band or beyond the 256th are dropped and
+       counted (plan, section 5.3).
+     - edges: rows 3840 and 4095, a 257th match
+   * - DR-12
+     - A copy that waits for the previous band of its seam waits forever
+       when that band is skipped.
+     - Minor
+     - The copy never waits (DR-17), and a band of the unexpected seam
+       marks the expected seam's band skipped (plan, section 5.2).
+     - sequence: frame without the seam 1 band
+   * - DR-13
+     - 30,000 cells in the 60 um warp region is 68% local density, and the
+       region widths overran the outline.
+     - Minor
+     - Each sampler sits beside its windows; the widths sum to the outline
+       (plan, section 10).
+     - first placement: density map and layout picture
+   * - DR-14
+     - With R rounded to 17 bits, a seam without matches and a uniform
+       prior grows about 0.5% a sweep (ls = 200, lt = 4), and the growth
+       compounds frame after frame through the prior.
+     - Serious
+     - The sweep is rewritten about the prior, d = p + C + K (S - N p) with
+       C = (B - A p) / D, and K is rounded down, so a uniform prior is kept
+       exactly (plan, sections 6.3 and 6.4).
+     - model self-check (uniform prior through a solve); edges (empty seam)
+   * - DR-15
+     - After a core reset in mid-band, the pixel inputs resume at the next
+       band while the matches of that band's seam were already consumed,
+       and the two views can resume at different bands.
+     - Serious
+     - After a core reset all three inputs discard until CTRL.START, written
+       between frames, and then start together at seam 0 (plan, section
+       5.1).
+     - core_reset
+   * - DR-16
+     - An asynchronously asserted reset pulls ready and valid between clock
+       edges, inside the neighbors' setup window.
+     - Serious
+     - Assertion is synchronized too; ready and valid fall at one edge and
+       the logic behind them is reset at the next (plan, section 3.2).
+     - core_reset and cfg_reset: reset asserted between edges, handshakes
+       counted
+   * - DR-17
+     - A solve during its own seam's band reads the solution memory that
+       the warp reads, and its copy can replace the mesh of a band that has
+       not started.
+     - Serious
+     - A seam's next match list is held by tready until the band using its
+       present solution has been warped (plan, section 5.2).
+     - sequence: list offered during its seam's band
