@@ -194,10 +194,12 @@ seam's and flagged as a protocol error.
 The warp expects the bands in the same alternating order. A band whose seam is
 not the expected one shows that the expected seam's band was skipped. The
 skipped seam then returns to IDLE (from READY at once, or from SOLVING when its
-solve ends), and BAND_SKIPPED is raised. The band that arrived then waits for
-its own seam to become READY. Every seam sends at least one match beat: a seam
-without matches is sent as one beat of confidence zero with tlast set, and is
-solved from the prior alone.
+solve ends), and BAND_SKIPPED is raised. A skipped seam in INTAKE is handled as
+in SOLVING and returns to IDLE when its solve ends, and a skipped seam in IDLE
+stays there. The band that arrived then waits for its own seam to become
+READY. Every seam sends at least one match beat: a seam without matches is
+sent as one beat of confidence zero with tlast set, and is solved from the
+prior alone.
 
 5.3 Match intake
 ----------------
