@@ -1,0 +1,102 @@
+# ---------------------------------------------------------------------------
+# mws_top.toml  sign-off configuration of the seam stitcher
+# ---------------------------------------------------------------------------
+
+include  = "signoff/mws_top.limits.toml"
+design   = "design.json"
+patience = 2
+
+# cfg_clk is core_clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow/synth/mws_top.v"
+def   = "build/flow/final/mws_top.def"
+gds   = "build/flow/final/mws_top.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/mws_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/mws_top_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Ports beyond the specification's budgets
+# ---------------------------------------------------------------------------
+
+# Every input is driven by an LVT BUFx2 and every output sees 4 fF
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+# The chains carry no data in func, and take the stream budget there
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Shift has no budgets of its own, so the functional ones are its floor
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous outside pins; each reaches only the first stage of the mws_reset_sync of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "scan_mode passes each reset around its synchronizer to the registers of its clock; the tester holds both inactive while the chains shift"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "load_start_ns"
+to_ns    = "load_end_ns"
