@@ -83,6 +83,8 @@ module mws_top (
   logic          band_skip;
   logic          band_done;
   logic          band_seam;
+  logic          band_active;
+  logic          band_expected;
 
   // Solve requests and match lists
   logic          solve_request;
@@ -218,11 +220,11 @@ module mws_top (
     .core_in_reset       (core_rst_port),
     .running             (running),
     .solver_busy         (solver_busy),
-    .band_active         (1'b0),
+    .band_active         (band_active),
     .seam_state_ready    (seam_state_ready),
     .prior_valid         (prior_valid),
     .match_seam          (match_seam),
-    .band_seam           (band_seam),
+    .band_seam           (band_expected),
     .match_count_seam0   (match_count_seam0),
     .match_count_seam1   (match_count_seam1),
     .outlier_count_seam0 (outlier_count_seam0),
@@ -394,6 +396,8 @@ module mws_top (
     .band_skip         (band_skip),
     .band_done         (band_done),
     .band_seam         (band_seam),
+    .band_active       (band_active),
+    .band_expected     (band_expected),
     .sol_read          (sol_read),
     .sol_seam          (sol_seam),
     .sol_row           (sol_row),
