@@ -1,0 +1,1631 @@
+// ===========================================================================
+// mws_tb.sv  self-checking top-level testbench
+// ===========================================================================
+`timescale 1ns/1ps
+
+module mws_tb;
+
+  // ===========================================================================
+  // Constants
+  // ===========================================================================
+
+  localparam int BEATS_PER_ROW = 128;
+  localparam int ROWS_PER_BAND = 3840;
+  localparam int BAND_BEATS    = BEATS_PER_ROW * ROWS_PER_BAND;
+  localparam int MAX_BANDS     = 4;
+  localparam int MAX_ROWS      = MAX_BANDS * ROWS_PER_BAND;
+  localparam int MAX_BEATS     = 4096;
+  localparam int MAX_SOLVES    = 8;
+
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS    = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE    = 12'h010;
+  localparam logic [11:0] REG_SMOOTH        = 12'h014;
+  localparam logic [11:0] REG_PRIOR         = 12'h018;
+  localparam logic [11:0] REG_THRESHOLD     = 12'h01C;
+  localparam logic [11:0] REG_MATCH_COUNT   = 12'h020;
+  localparam logic [11:0] REG_OUTLIER_COUNT = 12'h024;
+  localparam logic [11:0] REG_DROP_COUNT    = 12'h028;
+  localparam logic [11:0] REG_SOLVE_CYCLES  = 12'h02C;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D57_5301;
+
+  localparam logic [31:0] STATUS_RUNNING       = 32'h0000_0001;
+  localparam logic [31:0] STATUS_SOLVER_BUSY   = 32'h0000_0002;
+  localparam logic [31:0] STATUS_BAND_ACTIVE   = 32'h0000_0004;
+  localparam logic [31:0] STATUS_READY_SEAM0   = 32'h0000_0010;
+  localparam logic [31:0] STATUS_READY_SEAM1   = 32'h0000_0020;
+  localparam logic [31:0] STATUS_PRIOR_SEAM0   = 32'h0000_0040;
+  localparam logic [31:0] STATUS_PRIOR_SEAM1   = 32'h0000_0080;
+  localparam logic [31:0] STATUS_CORE_IN_RESET = 32'h0000_0400;
+
+  localparam logic [31:0] IRQ_SOLVE_DONE     = 32'h01;
+  localparam logic [31:0] IRQ_BAND_DONE      = 32'h02;
+  localparam logic [31:0] IRQ_MATCH_DROPPED  = 32'h04;
+  localparam logic [31:0] IRQ_PROTOCOL_ERROR = 32'h08;
+  localparam logic [31:0] IRQ_BAND_SKIPPED   = 32'h10;
+  localparam logic [31:0] IRQ_CORE_RESET     = 32'h20;
+
+  localparam int RATE_FULL   = 0;
+  localparam int RATE_HALF   = 1;
+  localparam int RATE_RANDOM = 2;
+  localparam int RATE_STALL  = 3;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  logic core_clk   = 1'b0;
+  logic cfg_clk    = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic cfg_rst_n  = 1'b0;
+  real  period_ns  = 0.7407;
+  int   cycle      = 0;
+  int   cfg_cycle  = 0;
+
+  // cfg_clk is core_clk divided by two, rising edges aligned
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.7407;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1'b1;
+      cfg_clk  = ~cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  always @(posedge cfg_clk)
+    cfg_cycle <= cfg_cycle + 1;
+
+  // Protocol checks start a few cycles after each reset is released
+  int   core_run_cycles = 0;
+  int   cfg_run_cycles  = 0;
+  logic core_check_enable;
+  logic cfg_check_enable;
+
+  always @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      core_run_cycles <= 0;
+    else if (core_run_cycles < 8)
+      core_run_cycles <= core_run_cycles + 1;
+
+  always @(posedge cfg_clk or negedge cfg_rst_n)
+    if (!cfg_rst_n)
+      cfg_run_cycles <= 0;
+    else if (cfg_run_cycles < 8)
+      cfg_run_cycles <= cfg_run_cycles + 1;
+
+  assign core_check_enable = core_rst_n && (core_run_cycles >= 8);
+  assign cfg_check_enable  = cfg_rst_n && (cfg_run_cycles >= 8);
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+
+  logic         pix_valid [2];
+  logic [127:0] pix_data  [2];
+  logic         pix_last  [2];
+  logic [1:0]   pix_user  [2];
+  logic         pix_ready [2];
+
+  logic         s_pix_a_tvalid;
+  logic         s_pix_a_tready;
+  logic [127:0] s_pix_a_tdata;
+  logic         s_pix_a_tlast;
+  logic [1:0]   s_pix_a_tuser;
+  logic         s_pix_b_tvalid;
+  logic         s_pix_b_tready;
+  logic [127:0] s_pix_b_tdata;
+  logic         s_pix_b_tlast;
+  logic [1:0]   s_pix_b_tuser;
+  logic         s_match_tvalid = 1'b0;
+  logic         s_match_tready;
+  logic [63:0]  s_match_tdata  = '0;
+  logic         s_match_tlast  = 1'b0;
+  logic [0:0]   s_match_tuser  = '0;
+  logic         m_pix_tvalid;
+  logic         m_pix_tready   = 1'b0;
+  logic [127:0] m_pix_tdata;
+  logic         m_pix_tlast;
+  logic [1:0]   m_pix_tuser;
+  logic         s_axil_awvalid = 1'b0;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr  = '0;
+  logic         s_axil_wvalid  = 1'b0;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata   = '0;
+  logic [3:0]   s_axil_wstrb   = '0;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready  = 1'b0;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid = 1'b0;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr  = '0;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready  = 1'b0;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic         scan_mode      = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic [15:0]  scan_in        = '0;
+  logic [15:0]  scan_out;
+
+  assign s_pix_a_tvalid = pix_valid[0];
+  assign s_pix_a_tdata  = pix_data[0];
+  assign s_pix_a_tlast  = pix_last[0];
+  assign s_pix_a_tuser  = pix_user[0];
+  assign s_pix_b_tvalid = pix_valid[1];
+  assign s_pix_b_tdata  = pix_data[1];
+  assign s_pix_b_tlast  = pix_last[1];
+  assign s_pix_b_tuser  = pix_user[1];
+  assign pix_ready[0]   = s_pix_a_tready;
+  assign pix_ready[1]   = s_pix_b_tready;
+
+  mws_top dut (
+    .core_clk       (core_clk),
+    .cfg_clk        (cfg_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_pix_a_tvalid (s_pix_a_tvalid),
+    .s_pix_a_tready (s_pix_a_tready),
+    .s_pix_a_tdata  (s_pix_a_tdata),
+    .s_pix_a_tlast  (s_pix_a_tlast),
+    .s_pix_a_tuser  (s_pix_a_tuser),
+    .s_pix_b_tvalid (s_pix_b_tvalid),
+    .s_pix_b_tready (s_pix_b_tready),
+    .s_pix_b_tdata  (s_pix_b_tdata),
+    .s_pix_b_tlast  (s_pix_b_tlast),
+    .s_pix_b_tuser  (s_pix_b_tuser),
+    .s_match_tvalid (s_match_tvalid),
+    .s_match_tready (s_match_tready),
+    .s_match_tdata  (s_match_tdata),
+    .s_match_tlast  (s_match_tlast),
+    .s_match_tuser  (s_match_tuser),
+    .m_pix_tvalid   (m_pix_tvalid),
+    .m_pix_tready   (m_pix_tready),
+    .m_pix_tdata    (m_pix_tdata),
+    .m_pix_tlast    (m_pix_tlast),
+    .m_pix_tuser    (m_pix_tuser),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Protocol checkers
+  // ===========================================================================
+
+  int checker_errors [5];
+
+  mws_channel_checker #(.WIDTH(131)) u_check_pix_a (
+    .clk     (core_clk),
+    .enable  (core_check_enable),
+    .valid   (s_pix_a_tvalid),
+    .ready   (s_pix_a_tready),
+    .payload ({s_pix_a_tuser, s_pix_a_tlast, s_pix_a_tdata}),
+    .errors  (checker_errors[0])
+  );
+
+  mws_channel_checker #(.WIDTH(131)) u_check_pix_b (
+    .clk     (core_clk),
+    .enable  (core_check_enable),
+    .valid   (s_pix_b_tvalid),
+    .ready   (s_pix_b_tready),
+    .payload ({s_pix_b_tuser, s_pix_b_tlast, s_pix_b_tdata}),
+    .errors  (checker_errors[1])
+  );
+
+  mws_channel_checker #(.WIDTH(66)) u_check_match (
+    .clk     (core_clk),
+    .enable  (core_check_enable),
+    .valid   (s_match_tvalid),
+    .ready   (s_match_tready),
+    .payload ({s_match_tuser, s_match_tlast, s_match_tdata}),
+    .errors  (checker_errors[2])
+  );
+
+  mws_channel_checker #(.WIDTH(131)) u_check_output (
+    .clk     (core_clk),
+    .enable  (core_check_enable),
+    .valid   (m_pix_tvalid),
+    .ready   (m_pix_tready),
+    .payload ({m_pix_tuser, m_pix_tlast, m_pix_tdata}),
+    .errors  (checker_errors[3])
+  );
+
+  mws_axil_checker u_check_axil (
+    .clk     (cfg_clk),
+    .enable  (cfg_check_enable),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .errors  (checker_errors[4])
+  );
+
+  // ===========================================================================
+  // Errors and end of run
+  // ===========================================================================
+
+  int    errors = 0;
+  string test_name;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected)
+      fail($sformatf("%s is 0x%08h, expected 0x%08h", what, got, expected));
+  endtask
+
+  // ===========================================================================
+  // Case files
+  // ===========================================================================
+
+  // The top bit of every entry marks it as not loaded
+  logic [67:0] match_entries [MAX_BEATS];
+  logic [32:0] row_hashes  [MAX_ROWS];
+  logic [32:0] case_regs   [3];
+  logic [32:0] case_counts [2 * MAX_SOLVES];
+  int          match_beats;
+  int          row_count;
+  int          count_entries;
+  string       case_dir;
+
+  task automatic load_case(input string name);
+    string root;
+    if (!$value$plusargs("cases=%s", root))
+      root = "tests/cases";
+    case_dir = {root, "/", name};
+
+    foreach (match_entries[i])
+      match_entries[i] = {1'b1, 67'd0};
+    foreach (row_hashes[i])
+      row_hashes[i] = {1'b1, 32'd0};
+    foreach (case_regs[i])
+      case_regs[i] = {1'b1, 32'd0};
+    foreach (case_counts[i])
+      case_counts[i] = {1'b1, 32'd0};
+
+    $readmemh({case_dir, "/matches.hex"}, match_entries);
+    $readmemh({case_dir, "/rows.hex"}, row_hashes);
+    $readmemh({case_dir, "/regs.hex"}, case_regs);
+    $readmemh({case_dir, "/counts.hex"}, case_counts);
+
+    match_beats = 0;
+    while (match_beats < MAX_BEATS && match_entries[match_beats][67] == 1'b0)
+      match_beats++;
+    row_count = 0;
+    while (row_count < MAX_ROWS && row_hashes[row_count][32] == 1'b0)
+      row_count++;
+    count_entries = 0;
+    while (count_entries < 2 * MAX_SOLVES && case_counts[count_entries][32] == 1'b0)
+      count_entries++;
+
+    if (match_beats == 0 || row_count == 0 || count_entries < 2 || case_regs[2][32] != 1'b0)
+      fail($sformatf("case %s is missing or incomplete: %0d match beats, %0d rows, %0d counts",
+                     case_dir, match_beats, row_count, count_entries));
+    $display("case %s: %0d match beats, %0d rows, %0d solves", case_dir, match_beats, row_count,
+             count_entries / 2);
+  endtask
+
+  // ===========================================================================
+  // Random numbers
+  // ===========================================================================
+
+  // A private generator keeps the sequences equal in every simulator
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned value;
+    value = state;
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  int unsigned seed = 1;
+  int unsigned output_random;
+  int unsigned axil_random;
+  int unsigned pixel_random [2];
+
+  task automatic seed_generators();
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    output_random   = xorshift(32'h1D87_2B41 ^ seed);
+    axil_random     = xorshift(32'h5A3C_96E1 ^ (seed * 7));
+    pixel_random[0] = xorshift(32'h0BAD_F00D ^ (seed * 13));
+    pixel_random[1] = xorshift(32'h7E57_1234 ^ (seed * 29));
+  endtask
+
+  // ===========================================================================
+  // Pixel formula
+  // ===========================================================================
+
+  // 32-bit unsigned arithmetic, every product and sum modulo 2^32
+  function automatic logic [29:0] pixel_word(input int unsigned frame, input int unsigned seam,
+                                             input int unsigned view, input int unsigned x,
+                                             input int unsigned y);
+    int unsigned base;
+    int unsigned k;
+    int unsigned h;
+    int unsigned luma;
+    int unsigned blue;
+    int unsigned red;
+    base = 32'd101 * (32'd4 * frame + 32'd2 * seam + view);
+    k    = x + 32'd512 * y;
+    h    = (k * 32'd2654435761) >> 24;
+    luma = ((32'd5 * x + 32'd3 * y + base) ^ (h & 32'd31)) & 32'd1023;
+    blue = (32'd2 * x + 32'd512 + 32'd37 * base - y) & 32'd1023;
+    red  = (((k ^ (k >> 7)) * 32'd40503) >> 16) & 32'd1023;
+    return {red[9:0], blue[9:0], luma[9:0]};
+  endfunction
+
+  function automatic logic [127:0] pixel_beat(input int frame, input int seam, input int view,
+                                              input int row, input int beat);
+    logic [127:0] data;
+    data = '0;
+    for (int k = 0; k < 4; k++)
+      data[30 * k +: 30] = pixel_word(frame, seam, view, 4 * beat + k, row);
+    return data;
+  endfunction
+
+  // ===========================================================================
+  // Pixel inputs
+  // ===========================================================================
+
+  int pixel_rate          = RATE_FULL;
+  bit pixel_strict        = 1'b0;
+  bit pixel_stop [2]      = '{1'b0, 1'b0};
+  bit pixel_busy [2]      = '{1'b0, 1'b0};
+  int pixel_accepted [2]  = '{0, 0};
+  int pixel_stall_run [2] = '{0, 0};
+  int pixel_strict_errors = 0;
+
+  initial begin
+    for (int v = 0; v < 2; v++) begin
+      pix_valid[v] = 1'b0;
+      pix_data[v]  = '0;
+      pix_last[v]  = 1'b0;
+      pix_user[v]  = '0;
+    end
+  end
+
+  // Every driver changes its inputs at the falling edge of core_clk and reads
+  // the ready output there, which holds its value up to the next rising edge.
+  task automatic offer_pixel_beat(input int view, input logic [127:0] data, input logic last,
+                                  input logic [1:0] user);
+    bit accepted;
+
+    if (pixel_rate == RATE_RANDOM) begin
+      pixel_random[view] = xorshift(pixel_random[view]);
+      while (pixel_random[view][3:0] == 4'd0) begin
+        pix_valid[view] = 1'b0;
+        @(negedge core_clk);
+        pixel_random[view] = xorshift(pixel_random[view]);
+      end
+    end
+
+    pix_data[view]  = data;
+    pix_last[view]  = last;
+    pix_user[view]  = user;
+    pix_valid[view] = 1'b1;
+    accepted        = 1'b0;
+    while (!accepted) begin
+      accepted = (pix_ready[view] === 1'b1);
+      if (accepted) begin
+        pixel_stall_run[view] = 0;
+      end else begin
+        pixel_stall_run[view]++;
+        if (pixel_strict) begin
+          pixel_strict_errors++;
+          if (pixel_strict_errors <= 4)
+            fail($sformatf("view %0d tready low during a full-rate band", view));
+        end
+      end
+      @(negedge core_clk);
+    end
+    pixel_accepted[view]++;
+
+    if (pixel_rate == RATE_HALF) begin
+      pix_valid[view] = 1'b0;
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Protocol errors 64 rows apart, so that each can be seen alone. The
+  // inputs count beats and ignore bits 127:120, so the output must not change.
+  localparam int FAULT_SPACING = 64;
+
+  task automatic insert_pixel_errors(input int view, input int row, input int beat,
+                                     inout logic [127:0] data, inout logic last,
+                                     inout logic [1:0] user);
+    if (view == 0 && row == 0 && beat == 0)
+      user[0] = 1'b0;
+    if (view == 1 && row == 0 && beat == 0)
+      user[1] = ~user[1];
+    if (view == 0 && row == FAULT_SPACING && beat == BEATS_PER_ROW - 1)
+      last = 1'b0;
+    if (view == 1 && row == 2 * FAULT_SPACING && beat == 5)
+      last = 1'b1;
+    if (view == 0 && row == 3 * FAULT_SPACING && beat == 10)
+      user[0] = 1'b1;
+    if (view == 1 && row == 4 * FAULT_SPACING && beat == 20)
+      data[127:120] = 8'hA5;
+  endtask
+
+  // Sends rows 0 to rows - 1 of a band and leaves the last beat's valid high,
+  // so that a following band starts in the next cycle.
+  task automatic drive_band(input int view, input int frame, input int seam, input int rows,
+                            input bit faults);
+    logic [127:0] data;
+    logic         last;
+    logic [1:0]   user;
+    for (int row = 0; row < rows; row++) begin
+      for (int beat = 0; beat < BEATS_PER_ROW; beat++) begin
+        if (pixel_stop[view])
+          return;
+        data = pixel_beat(frame, seam, view, row, beat);
+        last = beat == BEATS_PER_ROW - 1;
+        user = {seam[0], (row == 0 && beat == 0)};
+        if (faults)
+          insert_pixel_errors(view, row, beat, data, last, user);
+        offer_pixel_beat(view, data, last, user);
+      end
+    end
+  endtask
+
+  bit second_band_faults = 1'b0;
+
+  task automatic drive_bands(input int view, input int frame0, input int seam0, input int rows0,
+                             input int frame1, input int seam1, input int rows1);
+    pixel_busy[view] = 1'b1;
+    drive_band(view, frame0, seam0, rows0, 1'b0);
+    if (rows1 > 0)
+      drive_band(view, frame1, seam1, rows1, second_band_faults);
+    pix_valid[view]  = 1'b0;
+    pixel_busy[view] = 1'b0;
+  endtask
+
+  task automatic start_bands(input int frame0, input int seam0, input int rows0,
+                             input int frame1, input int seam1, input int rows1);
+    pixel_stop[0] = 1'b0;
+    pixel_stop[1] = 1'b0;
+    fork
+      drive_bands(0, frame0, seam0, rows0, frame1, seam1, rows1);
+      drive_bands(1, frame0, seam0, rows0, frame1, seam1, rows1);
+    join_none
+    @(negedge core_clk);
+  endtask
+
+  // ===========================================================================
+  // Match input
+  // ===========================================================================
+
+  int match_rate          = RATE_FULL;
+  int match_next          = 0;
+  int match_stall_run     = 0;
+  int match_accept_cycle  = 0;
+  int list_end_cycle [2]  = '{0, 0};
+  int list_stored [2]     = '{0, 0};
+  int list_dropped        = 0;
+  bit match_busy          = 1'b0;
+  bit match_faults        = 1'b0;
+
+  task automatic offer_match_beat(input logic [63:0] data, input logic last, input logic user);
+    bit accepted;
+    s_match_tdata  = data;
+    s_match_tlast  = last;
+    s_match_tuser  = user;
+    s_match_tvalid = 1'b1;
+    accepted       = 1'b0;
+    while (!accepted) begin
+      accepted = (s_match_tready === 1'b1);
+      match_stall_run = accepted ? 0 : match_stall_run + 1;
+      if (accepted)
+        match_accept_cycle = cycle + 1;
+      @(negedge core_clk);
+    end
+    if (match_rate == RATE_HALF) begin
+      s_match_tvalid = 1'b0;
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Next list of the case, with its stores and drops by the intake rules
+  task automatic send_list(input int seam);
+    logic [67:0] entry;
+    int          stored;
+    match_busy = 1'b1;
+    stored     = 0;
+    do begin
+      if (match_next >= match_beats) begin
+        fail("matches.hex ends inside a list");
+        break;
+      end
+      entry = match_entries[match_next];
+      match_next++;
+      if (entry[20:9] >= 12'd3840 || stored == 256)
+        list_dropped++;
+      else
+        stored++;
+      // Reserved bits and a wrong seam are flagged, and the beat is kept
+      if (match_faults)
+        offer_match_beat({11'h5A5, entry[52:0]}, entry[65], ~entry[64]);
+      else
+        offer_match_beat(entry[63:0], entry[65], entry[64]);
+      if (entry[65])
+        list_end_cycle[seam] = match_accept_cycle;
+    end while (!entry[65]);
+    s_match_tvalid = 1'b0;
+    list_stored[seam] = stored;
+    match_busy = 1'b0;
+  endtask
+
+  // ===========================================================================
+  // Output
+  // ===========================================================================
+
+  int          output_rate       = RATE_FULL;
+  bit          output_strict     = 1'b0;
+  int          out_row           = 0;
+  int          out_beat          = 0;
+  int          out_beats         = 0;
+  logic [31:0] out_hash          = '0;
+  int          rows_checked      = 0;
+  int          row_errors        = 0;
+  int          band_seam [MAX_BANDS];
+  int          band_first_cycle [MAX_BANDS];
+  int          band_last_cycle [MAX_BANDS];
+  bit          output_idle_check = 1'b0;
+
+  // Output errors repeat on every row, so only the first few are printed
+  int output_errors = 0;
+
+  task automatic fail_output(input string message);
+    output_errors++;
+    if (output_errors <= 12)
+      fail(message);
+    else
+      errors++;
+  endtask
+
+  task automatic take_output_beat();
+    int   band;
+    int   band_row;
+    logic first;
+
+    if (out_row >= row_count) begin
+      fail_output($sformatf("output beat beyond the %0d rows of the case", row_count));
+      return;
+    end
+    band     = out_row / ROWS_PER_BAND;
+    band_row = out_row % ROWS_PER_BAND;
+    first    = (band_row == 0) && (out_beat == 0);
+
+    if ($isunknown({m_pix_tdata, m_pix_tlast, m_pix_tuser}))
+      fail_output($sformatf("output beat %0d of row %0d has unknown bits", out_beat, out_row));
+    if (m_pix_tdata[127:120] !== 8'd0)
+      fail_output($sformatf("output beat %0d of row %0d has nonzero bits 127:120", out_beat, out_row));
+    if (m_pix_tlast !== (out_beat == BEATS_PER_ROW - 1))
+      fail_output($sformatf("output tlast %b on beat %0d of row %0d", m_pix_tlast, out_beat, out_row));
+    if (m_pix_tuser[0] !== first)
+      fail_output($sformatf("output tuser[0] %b on beat %0d of row %0d", m_pix_tuser[0], out_beat, out_row));
+    if (m_pix_tuser[1] !== band_seam[band][0])
+      fail_output($sformatf("output tuser[1] %b in a band of seam %0d", m_pix_tuser[1], band_seam[band]));
+
+    if (first)
+      band_first_cycle[band] = cycle;
+    for (int k = 0; k < 4; k++)
+      out_hash = out_hash * 32'd31 + {2'b00, m_pix_tdata[30 * k +: 30]};
+    out_beats++;
+    out_beat++;
+
+    if (out_beat == BEATS_PER_ROW) begin
+      if (out_hash !== row_hashes[out_row][31:0]) begin
+        row_errors++;
+        fail_output($sformatf("band %0d row %0d hash 0x%08h, expected 0x%08h", band, band_row, out_hash,
+                       row_hashes[out_row][31:0]));
+      end
+      if (band_row == ROWS_PER_BAND - 1)
+        band_last_cycle[band] = cycle;
+      rows_checked++;
+      out_row++;
+      out_beat = 0;
+      out_hash = '0;
+    end
+  endtask
+
+  // Drops a partial row and continues at the first row of a later band
+  task automatic output_resume_at_band(input int band);
+    out_row  = band * ROWS_PER_BAND;
+    out_beat = 0;
+    out_hash = '0;
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge core_clk);
+      case (output_rate)
+        RATE_FULL: m_pix_tready = 1'b1;
+        RATE_HALF: m_pix_tready = ~m_pix_tready;
+        RATE_RANDOM: begin
+          output_random = xorshift(output_random);
+          m_pix_tready  = output_random[1:0] != 2'd0;
+        end
+        default: m_pix_tready = 1'b0;
+      endcase
+
+      if (m_pix_tvalid === 1'b1 && m_pix_tready) begin
+        take_output_beat();
+      end else if (output_strict && (out_beat != 0 || out_row % ROWS_PER_BAND != 0)) begin
+        if (m_pix_tvalid !== 1'b1)
+          fail_output($sformatf("m_pix_tvalid low inside a band at full rate, row %0d beat %0d", out_row,
+                         out_beat));
+      end
+
+      if (output_idle_check && m_pix_tvalid !== 1'b0)
+        fail("m_pix_tvalid is not low while idle");
+    end
+  end
+
+  task automatic finish_bench();
+    int total;
+    total = errors;
+    foreach (checker_errors[i])
+      total += checker_errors[i];
+    $display("run %s ended at cycle %0d, %0d output rows checked, %0d wrong", test_name, cycle,
+             rows_checked, row_errors);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total);
+      $display("BENCH FAIL");
+      $error("%0d errors in run %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // AXI4-Lite master
+  // ===========================================================================
+
+  bit axil_busy         = 1'b0;
+  bit axil_random_ready = 1'b0;
+  int axil_reads        = 0;
+
+  // The bus changes a half core_clk cycle after each rising edge of cfg_clk
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    @(negedge core_clk);
+  endtask
+
+  function automatic logic response_ready();
+    if (!axil_random_ready)
+      return 1'b1;
+    axil_random = xorshift(axil_random);
+    return axil_random[0];
+  endfunction
+
+  task automatic axil_lock();
+    while (axil_busy)
+      @(negedge core_clk);
+    axil_busy = 1'b1;
+  endtask
+
+  task automatic axil_unlock();
+    axil_busy = 1'b0;
+  endtask
+
+  task automatic axil_address_write(input logic [11:0] address);
+    bit accepted;
+    s_axil_awaddr  = address;
+    s_axil_awvalid = 1'b1;
+    accepted       = 1'b0;
+    while (!accepted) begin
+      accepted = (s_axil_awready === 1'b1);
+      cfg_step();
+    end
+    s_axil_awvalid = 1'b0;
+  endtask
+
+  task automatic axil_data_write(input logic [31:0] data, input logic [3:0] strobe);
+    bit accepted;
+    s_axil_wdata  = data;
+    s_axil_wstrb  = strobe;
+    s_axil_wvalid = 1'b1;
+    accepted      = 1'b0;
+    while (!accepted) begin
+      accepted = (s_axil_wready === 1'b1);
+      cfg_step();
+    end
+    s_axil_wvalid = 1'b0;
+  endtask
+
+  task automatic axil_write_response();
+    bit accepted;
+    accepted = 1'b0;
+    while (!accepted) begin
+      s_axil_bready = response_ready();
+      accepted      = (s_axil_bvalid === 1'b1) && s_axil_bready;
+      cfg_step();
+    end
+    s_axil_bready = 1'b0;
+  endtask
+
+  task automatic axil_address_read(input logic [11:0] address);
+    bit accepted;
+    s_axil_araddr  = address;
+    s_axil_arvalid = 1'b1;
+    accepted       = 1'b0;
+    while (!accepted) begin
+      accepted = (s_axil_arready === 1'b1);
+      cfg_step();
+    end
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  task automatic axil_read_response(output logic [31:0] data);
+    bit accepted;
+    accepted = 1'b0;
+    while (!accepted) begin
+      s_axil_rready = response_ready();
+      accepted      = (s_axil_rvalid === 1'b1) && s_axil_rready;
+      data          = s_axil_rdata;
+      cfg_step();
+    end
+    s_axil_rready = 1'b0;
+    if ($isunknown(data))
+      fail("read data has unknown bits");
+    axil_reads++;
+  endtask
+
+  // Accesses without lock or alignment
+  task automatic axil_write_raw(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe);
+    fork
+      axil_address_write(address);
+      axil_data_write(data, strobe);
+    join
+    axil_write_response();
+  endtask
+
+  task automatic axil_read_raw(input logic [11:0] address, output logic [31:0] data);
+    axil_address_read(address);
+    axil_read_response(data);
+  endtask
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe = 4'hF);
+    axil_lock();
+    cfg_step();
+    axil_write_raw(address, data, strobe);
+    axil_unlock();
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data);
+    axil_lock();
+    cfg_step();
+    axil_read_raw(address, data);
+    axil_unlock();
+  endtask
+
+  task automatic expect_register(input string name, input logic [11:0] address,
+                                 input logic [31:0] expected);
+    logic [31:0] data;
+    axil_read(address, data);
+    expect_equal(name, data, expected);
+  endtask
+
+  // ===========================================================================
+  // Common steps
+  // ===========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n  = 1'b0;
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    cfg_rst_n = 1'b1;
+    wait_cycles(16);
+    expect_register("ID", REG_ID, ID_VALUE);
+  endtask
+
+  task automatic write_case_registers();
+    axil_write(REG_SMOOTH, case_regs[0][31:0]);
+    axil_write(REG_PRIOR, case_regs[1][31:0]);
+    axil_write(REG_THRESHOLD, case_regs[2][31:0]);
+    expect_register("SMOOTH", REG_SMOOTH, case_regs[0][31:0] & 32'hFFFF);
+    expect_register("PRIOR", REG_PRIOR, case_regs[1][31:0] & 32'hFFFF);
+    expect_register("THRESHOLD", REG_THRESHOLD, case_regs[2][31:0] & 32'hFFFF);
+  endtask
+
+  task automatic start_block();
+    logic [31:0] status;
+    axil_write(REG_CTRL, 32'h1);
+    for (int poll = 0; poll < 8; poll++) begin
+      axil_read(REG_STATUS, status);
+      if (status[0] === 1'b1)
+        return;
+    end
+    fail("STATUS.RUNNING not set after START");
+  endtask
+
+  // The index of the edge at which irq rose
+  int   irq_rise_cycle = 0;
+  logic irq_previous   = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (irq === 1'b1 && irq_previous !== 1'b1)
+      irq_rise_cycle <= cycle;
+    irq_previous <= irq;
+  end
+
+  // SOLVE_DONE is taken from irq with only its enable set. irq is a flop
+  // behind the event stretcher and IRQ_STATUS, so the figure includes a few
+  // cycles of that path.
+  task automatic wait_solve(input int seam, input int solve_index, output int solve_cycles);
+    logic [31:0] data;
+    int          register_cycles;
+
+    for (int waited = 0; irq !== 1'b1; waited++) begin
+      if (waited == 100000)
+        report_hang($sformatf("waiting for solve %0d", solve_index));
+      @(negedge core_clk);
+    end
+    wait_cycles(2);
+    solve_cycles = irq_rise_cycle - list_end_cycle[seam];
+    $display("solve %0d (seam %0d) done at cycle %0d, %0d cycles after its last match beat",
+             solve_index, seam, irq_rise_cycle, solve_cycles);
+
+    axil_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail($sformatf("IRQ_STATUS 0x%08h without SOLVE_DONE while irq is high", data));
+    axil_write(REG_IRQ_STATUS, IRQ_SOLVE_DONE);
+    axil_read(REG_IRQ_STATUS, data);
+    if (data[0] !== 1'b0)
+      fail("SOLVE_DONE not cleared by writing 1");
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq still high after SOLVE_DONE was cleared");
+
+    axil_read(REG_SOLVE_CYCLES, data);
+    register_cycles = int'(data[15:0]);
+    if (register_cycles > solve_cycles || register_cycles < solve_cycles - 12)
+      fail($sformatf("SOLVE_CYCLES %0d against %0d measured from irq", register_cycles, solve_cycles));
+
+    check_counts(seam, solve_index);
+  endtask
+
+  task automatic check_counts(input int seam, input int solve_index);
+    logic [31:0] data;
+    logic [8:0]  field;
+    if (2 * solve_index + 1 >= count_entries) begin
+      fail($sformatf("counts.hex has no entry for solve %0d", solve_index));
+      return;
+    end
+    axil_read(REG_MATCH_COUNT, data);
+    field = seam == 0 ? data[8:0] : data[24:16];
+    expect_equal($sformatf("MATCH_COUNT of solve %0d", solve_index), 32'(field),
+                 case_counts[2 * solve_index][31:0]);
+    if (32'(field) != 32'(list_stored[seam]))
+      fail($sformatf("MATCH_COUNT %0d against %0d stored by the intake rules", field,
+                     list_stored[seam]));
+    axil_read(REG_OUTLIER_COUNT, data);
+    field = seam == 0 ? data[8:0] : data[24:16];
+    expect_equal($sformatf("OUTLIER_COUNT of solve %0d", solve_index), 32'(field),
+                 case_counts[2 * solve_index + 1][31:0]);
+  endtask
+
+  // A stop without progress reads the state registers and ends the run
+  task automatic report_hang(input string what);
+    logic [31:0] status;
+    logic [31:0] events;
+    logic [31:0] drops;
+    axil_read(REG_STATUS, status);
+    axil_read(REG_IRQ_STATUS, events);
+    axil_read(REG_DROP_COUNT, drops);
+    fail($sformatf("%s: no progress, output row %0d beat %0d, beats taken %0d %0d, STATUS 0x%08h, IRQ_STATUS 0x%08h, DROP_COUNT %0d",
+                   what, out_row, out_beat, pixel_accepted[0], pixel_accepted[1], status, events, drops));
+    finish_bench();
+  endtask
+
+  task automatic wait_rows(input int rows);
+    int idle_cycles;
+    int last_beats;
+    idle_cycles = 0;
+    last_beats  = out_beats;
+    while (out_row < rows) begin
+      @(negedge core_clk);
+      if (out_beats != last_beats) begin
+        last_beats  = out_beats;
+        idle_cycles = 0;
+      end else if (++idle_cycles >= 60000) begin
+        report_hang($sformatf("waiting for output row %0d", rows));
+      end
+    end
+  endtask
+
+  task automatic print_figure(input string name, input int value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // ===========================================================================
+  // Core reset in mid-traffic
+  // ===========================================================================
+
+  int  reset_fall_cycle = -1000;
+  int  reset_rise_cycle = -1000;
+  bit  reset_watch      = 1'b0;
+
+  // Readies and m_pix_tvalid fall at the third core_clk edge after the
+  // reset falls. Readies rise again at the third edge after it rises.
+  always @(negedge core_clk) begin
+    if (reset_watch && reset_fall_cycle >= 0) begin
+      if (cycle >= reset_fall_cycle + 3 && (core_rst_n == 1'b0 || cycle <= reset_rise_cycle + 2)) begin
+        if (s_pix_a_tready !== 1'b0 || s_pix_b_tready !== 1'b0 || s_match_tready !== 1'b0)
+          fail("an input tready is not low during core reset");
+        if (m_pix_tvalid !== 1'b0)
+          fail("m_pix_tvalid is not low during core reset");
+      end else if (core_rst_n == 1'b1 && cycle >= reset_rise_cycle + 3
+                   && cycle <= reset_rise_cycle + 6) begin
+        if (s_pix_a_tready !== 1'b1 || s_pix_b_tready !== 1'b1 || s_match_tready !== 1'b1)
+          fail("an input tready is not high after core reset while halted");
+        if (m_pix_tvalid !== 1'b0)
+          fail("m_pix_tvalid is not low after core reset");
+      end
+    end
+  end
+
+  task automatic pulse_core_reset(input int hold);
+    logic [31:0] data;
+    reset_watch      = 1'b1;
+    reset_rise_cycle = 1 << 30;
+    core_rst_n       = 1'b0;
+    reset_fall_cycle = cycle;
+    $display("core_rst_n falls after edge %0d", cycle);
+
+    wait_cycles(8);
+    axil_read(REG_STATUS, data);
+    expect_equal("STATUS in core reset", data, STATUS_CORE_IN_RESET);
+
+    while (cycle < reset_fall_cycle + hold)
+      @(negedge core_clk);
+    core_rst_n       = 1'b1;
+    reset_rise_cycle = cycle;
+    $display("core_rst_n rises after edge %0d", cycle);
+  endtask
+
+  // ===========================================================================
+  // Register access rules
+  // ===========================================================================
+
+  task automatic check_reset_values();
+    expect_register("ID", REG_ID, ID_VALUE);
+    expect_register("CTRL", REG_CTRL, 32'h0);
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, 32'h0);
+    expect_register("IRQ_ENABLE", REG_IRQ_ENABLE, 32'h0);
+    expect_register("SMOOTH", REG_SMOOTH, 32'h0100);
+    expect_register("PRIOR", REG_PRIOR, 32'h0010);
+    expect_register("THRESHOLD", REG_THRESHOLD, 32'h0200);
+  endtask
+
+  task automatic check_core_reset_values();
+    expect_register("STATUS", REG_STATUS, 32'h0);
+    expect_register("MATCH_COUNT", REG_MATCH_COUNT, 32'h0);
+    expect_register("OUTLIER_COUNT", REG_OUTLIER_COUNT, 32'h0);
+    expect_register("DROP_COUNT", REG_DROP_COUNT, 32'h0);
+    expect_register("SOLVE_CYCLES", REG_SOLVE_CYCLES, 32'h0);
+  endtask
+
+  task automatic check_register_access();
+    logic [31:0] data;
+
+    // Field widths and byte strobes
+    axil_write(REG_SMOOTH, 32'hFFFF_FFFF);
+    expect_register("SMOOTH after all ones", REG_SMOOTH, 32'h0000_FFFF);
+    axil_write(REG_SMOOTH, 32'h1234_5678, 4'b0001);
+    expect_register("SMOOTH after a byte 0 write", REG_SMOOTH, 32'h0000_FF78);
+    axil_write(REG_SMOOTH, 32'h1234_5678, 4'b0010);
+    expect_register("SMOOTH after a byte 1 write", REG_SMOOTH, 32'h0000_5678);
+    axil_write(REG_PRIOR, 32'h0000_ABCD);
+    expect_register("PRIOR", REG_PRIOR, 32'h0000_ABCD);
+    axil_write(REG_THRESHOLD, 32'h0000_0000);
+    expect_register("THRESHOLD", REG_THRESHOLD, 32'h0000_0000);
+    axil_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register("IRQ_ENABLE after all ones", REG_IRQ_ENABLE, 32'h0000_003F);
+    axil_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Read-only and unlisted addresses
+    axil_write(REG_ID, 32'h0);
+    expect_register("ID after a write", REG_ID, ID_VALUE);
+    axil_write(REG_MATCH_COUNT, 32'hFFFF_FFFF);
+    expect_register("MATCH_COUNT after a write", REG_MATCH_COUNT, 32'h0);
+    axil_write(12'h030, 32'hFFFF_FFFF);
+    expect_register("offset 0x030", 12'h030, 32'h0);
+    expect_register("offset 0xFFC", 12'hFFC, 32'h0);
+    expect_register("offset 0x001", 12'h001, 32'h0);
+    axil_write(12'h016, 32'hFFFF_FFFF);
+    expect_register("SMOOTH after a write to 0x016", REG_SMOOTH, 32'h0000_5678);
+
+    // A write and a read of one register in the same cycle
+    axil_lock();
+    cfg_step();
+    fork
+      axil_write_raw(REG_THRESHOLD, 32'h0000_0321, 4'hF);
+      axil_read_raw(REG_THRESHOLD, data);
+    join
+    axil_unlock();
+    expect_equal("THRESHOLD read with its write", data, 32'h0000_0321);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic run_workload();
+    int          solve_cycles [2];
+    logic [31:0] status;
+    load_case("workload");
+    band_seam[0] = 0;
+    band_seam[1] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    // The lists arrive back to back, so the seam 1 figure includes its wait
+    // for the seam 0 solve
+    send_list(0);
+    send_list(1);
+    wait_solve(0, 0, solve_cycles[0]);
+    wait_solve(1, 1, solve_cycles[1]);
+    expect_register("STATUS with both seams ready", REG_STATUS,
+                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
+                    | STATUS_PRIOR_SEAM1);
+
+    // Both bands at one beat a cycle
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    pixel_strict  = 1'b1;
+    output_strict = 1'b1;
+    start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
+    wait_rows(16);
+    axil_read(REG_STATUS, status);
+    if ((status & (STATUS_BAND_ACTIVE | STATUS_READY_SEAM0 | STATUS_READY_SEAM1))
+        != (STATUS_BAND_ACTIVE | STATUS_READY_SEAM1))
+      fail($sformatf("STATUS 0x%08h during band 0", status));
+    wait_rows(ROWS_PER_BAND);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    wait_rows(2 * ROWS_PER_BAND);
+    pixel_strict  = 1'b0;
+    output_strict = 1'b0;
+
+    if (pixel_accepted[0] != 2 * BAND_BEATS || pixel_accepted[1] != 2 * BAND_BEATS)
+      fail($sformatf("pixel beats accepted %0d and %0d", pixel_accepted[0], pixel_accepted[1]));
+    wait_cycles(32);
+    expect_register("STATUS after both bands", REG_STATUS,
+                    STATUS_RUNNING | STATUS_PRIOR_SEAM0 | STATUS_PRIOR_SEAM1);
+    expect_register("IRQ_STATUS after both bands", REG_IRQ_STATUS, IRQ_BAND_DONE);
+
+    print_figure("band_cycles", band_last_cycle[0] - band_first_cycle[0] + 1);
+    print_figure("solve_cycles", solve_cycles[0] > solve_cycles[1] ? solve_cycles[0] : solve_cycles[1]);
+  endtask
+
+  task automatic run_half();
+    int solve_cycles;
+    load_case("workload");
+    band_seam[0] = 0;
+    band_seam[1] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    // Valid every other cycle on every input, tready every other cycle
+    pixel_rate  = RATE_HALF;
+    match_rate  = RATE_HALF;
+    output_rate = RATE_HALF;
+    send_list(0);
+    wait_solve(0, 0, solve_cycles);
+    start_bands(0, 0, ROWS_PER_BAND, 0, 0, 0);
+    send_list(1);
+    wait_rows(8);
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    wait_rows(72);
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+  endtask
+
+  task automatic run_idle();
+    load_case("workload");
+    band_seam[0] = 0;
+    power_up();
+    check_reset_values();
+    check_core_reset_values();
+    check_register_access();
+    write_case_registers();
+    start_block();
+    expect_register("STATUS after START", REG_STATUS, STATUS_RUNNING);
+
+    // Clocks only, no traffic
+    wait_cycles(16);
+    output_idle_check = 1'b1;
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
+    for (int i = 0; i < 20000; i++) begin
+      @(negedge core_clk);
+      if (s_pix_a_tready !== 1'b1 || s_pix_b_tready !== 1'b1 || s_match_tready !== 1'b1) begin
+        fail("an input tready is not high while idle");
+        break;
+      end
+      if (irq !== 1'b0) begin
+        fail("irq is not low while idle");
+        break;
+      end
+    end
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
+    output_idle_check = 1'b0;
+
+    expect_register("STATUS after idle", REG_STATUS, STATUS_RUNNING);
+    expect_register("IRQ_STATUS after idle", REG_IRQ_STATUS, 32'h0);
+    if (out_beats != 0)
+      fail("output beats while idle");
+  endtask
+
+  bit reader_stop = 1'b0;
+
+  task automatic register_reader();
+    logic [31:0] data;
+    while (!reader_stop) begin
+      expect_register("ID", REG_ID, ID_VALUE);
+      axil_read(REG_STATUS, data);
+      if (data[0] !== 1'b1 || data[10] !== 1'b0)
+        fail($sformatf("STATUS 0x%08h while running", data));
+      expect_register("SMOOTH", REG_SMOOTH, case_regs[0][31:0] & 32'hFFFF);
+      expect_register("DROP_COUNT", REG_DROP_COUNT, 32'h0);
+      axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+      axil_read(REG_IRQ_STATUS, data);
+    end
+  endtask
+
+  task automatic run_backpressure();
+    int          solve_cycles;
+    int          bound;
+    int          waited;
+    logic [31:0] data;
+    load_case("workload");
+    band_seam[0] = 0;
+    band_seam[1] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    send_list(0);
+    wait_solve(0, 0, solve_cycles);
+
+    // Random valid, output ready and response readies, with reads running
+    axil_random_ready = 1'b1;
+    pixel_rate        = RATE_RANDOM;
+    output_rate       = RATE_RANDOM;
+    start_bands(0, 0, ROWS_PER_BAND, 0, 0, 0);
+    fork
+      register_reader();
+    join_none
+    send_list(1);
+    wait_rows(12);
+
+    // Long output stall until every input has stopped. The seam 0 list of
+    // the next frame must wait while the seam 0 band is warped.
+    output_rate = RATE_STALL;
+    match_next  = 0;
+    fork
+      send_list(0);
+    join_none
+    waited = 0;
+    while (waited < 20000 && (pixel_stall_run[0] < 64 || pixel_stall_run[1] < 64
+                              || match_stall_run < 64)) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("inputs still moving after a 20000-cycle output stall: stalls %0d %0d %0d",
+                     pixel_stall_run[0], pixel_stall_run[1], match_stall_run));
+
+    // Output row out_row has started, so rows up to out_row + 7 may be in
+    // the ring, plus up to one row of warp and output FIFO ahead of the port
+    // and the eight-word write queue.
+    bound = BEATS_PER_ROW * (out_row + 9) + 8;
+    $display("stall: %0d and %0d beats accepted, %0d output beats, bound %0d", pixel_accepted[0],
+             pixel_accepted[1], out_beats, bound);
+    for (int v = 0; v < 2; v++)
+      if (pixel_accepted[v] > bound)
+        fail($sformatf("view %0d accepted %0d beats while stalled, above %0d", v, pixel_accepted[v],
+                       bound));
+    if (pixel_accepted[0] < BEATS_PER_ROW * (out_row + 4))
+      fail("view A stopped before the ring was full");
+
+    output_rate = RATE_RANDOM;
+    wait_rows(40);
+    reader_stop = 1'b1;
+    wait (!axil_busy);
+    $display("%0d register reads with random response readies", axil_reads);
+    if (axil_reads < 100)
+      fail($sformatf("only %0d register reads", axil_reads));
+    axil_random_ready = 1'b0;
+    axil_read(REG_IRQ_STATUS, data);
+    if ((data & IRQ_PROTOCOL_ERROR) != 0)
+      fail("PROTOCOL_ERROR set");
+  endtask
+
+  task automatic run_core_reset();
+    int          solve_cycles;
+    load_case("core_reset");
+    band_seam[0] = 0;
+    band_seam[1] = 0;
+    band_seam[2] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    // Frame 0 until core_rst_n in mid-band
+    send_list(0);
+    send_list(1);
+    wait_solve(0, 0, solve_cycles);
+    wait_solve(1, 1, solve_cycles);
+    start_bands(0, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_rows(300);
+    while (out_beat < 64)
+      @(negedge core_clk);
+    fork
+      begin
+        // A list for seam 0 waits on tready while the seam 0 band is warped
+        offer_match_beat({11'd0, 8'd0, 12'd0, 12'd0, 12'd100, 9'd100}, 1'b1, 1'b0);
+        s_match_tvalid = 1'b0;
+      end
+    join_none
+    wait_cycles(2);
+    if (s_match_tvalid !== 1'b1)
+      fail("a seam 0 match beat was taken while the seam 0 band was warped");
+    pulse_core_reset(32);
+    output_idle_check = 1'b1;
+
+    // Beats stay offered through the release and are taken and discarded
+    wait_cycles(12);
+    pixel_stop[0] = 1'b1;
+    pixel_stop[1] = 1'b1;
+    wait (!pixel_busy[0] && !pixel_busy[1] && s_match_tvalid == 1'b0);
+    reset_watch = 1'b0;
+    wait_cycles(16);
+    if (out_row < 300)
+      fail("output rows lost before the core reset");
+    output_resume_at_band(1);
+
+    check_core_reset_values();
+    expect_register("IRQ_STATUS after core reset", REG_IRQ_STATUS, IRQ_CORE_RESET);
+    if (irq !== 1'b0)
+      fail("irq high with only SOLVE_DONE enabled");
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE | IRQ_CORE_RESET);
+    wait_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with CORE_RESET set and enabled");
+    axil_write(REG_IRQ_STATUS, 32'h0);
+    expect_register("IRQ_STATUS after writing 0", REG_IRQ_STATUS, IRQ_CORE_RESET);
+    axil_write(REG_IRQ_STATUS, IRQ_CORE_RESET);
+    expect_register("IRQ_STATUS after writing 1", REG_IRQ_STATUS, 32'h0);
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after CORE_RESET was cleared");
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+
+    // Frame 1 from the halted state, both solves from a zero prior
+    start_block();
+    send_list(0);
+    send_list(1);
+    wait_solve(0, 2, solve_cycles);
+    wait_solve(1, 3, solve_cycles);
+    output_idle_check = 1'b0;
+    start_bands(1, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_rows(ROWS_PER_BAND + 24);
+  endtask
+
+  // ===========================================================================
+  // Configuration reset during a solve
+  // ===========================================================================
+
+  int cfg_reset_fall = -1000;
+  bit cfg_reset_watch = 1'b0;
+
+  // AXI4-Lite readies and valids and irq are low from the third cfg_clk edge
+  // after cfg_rst_n falls until it rises
+  always @(negedge core_clk) begin
+    if (cfg_reset_watch && cfg_rst_n == 1'b0 && cfg_cycle >= cfg_reset_fall + 3) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0
+          || s_axil_bvalid !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail("an AXI4-Lite ready or valid is not low during cfg reset");
+      if (irq !== 1'b0)
+        fail("irq is not low during cfg reset");
+    end
+  end
+
+  task automatic run_cfg_reset();
+    int          solve_cycles;
+    logic [31:0] status;
+    logic [31:0] data;
+    load_case("cfg_reset");
+    band_seam[0] = 0;
+    band_seam[1] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    // SMOOTH is written over and over while solve 0 runs, so that one write
+    // lands between its reciprocal pass and its first sweep
+    send_list(0);
+    wait_cycles(64);
+    while (irq !== 1'b1)
+      axil_write(REG_SMOOTH, 32'h0800);
+    wait_solve(0, 0, solve_cycles);
+    expect_register("SMOOTH after the writes", REG_SMOOTH, 32'h0800);
+
+    // cfg_rst_n while solve 1 runs, with its own copy of SMOOTH
+    send_list(1);
+    wait_cycles(2000);
+    axil_read(REG_STATUS, status);
+    if ((status & STATUS_SOLVER_BUSY) == 0)
+      fail($sformatf("STATUS 0x%08h: solver not busy when cfg_rst_n falls", status));
+    axil_lock();
+    cfg_step();
+    cfg_reset_watch = 1'b1;
+    cfg_rst_n       = 1'b0;
+    cfg_reset_fall  = cfg_cycle;
+    repeat (8)
+      cfg_step();
+    cfg_rst_n = 1'b1;
+
+    // A write and a read offered in the first cycle after the release
+    fork
+      axil_write_raw(REG_IRQ_ENABLE, IRQ_SOLVE_DONE, 4'hF);
+      axil_read_raw(REG_IRQ_ENABLE, data);
+    join
+    axil_unlock();
+    cfg_reset_watch = 1'b0;
+    expect_equal("IRQ_ENABLE read with its write after cfg reset", data, IRQ_SOLVE_DONE);
+
+    expect_register("ID", REG_ID, ID_VALUE);
+    expect_register("CTRL", REG_CTRL, 32'h0);
+    expect_register("IRQ_STATUS", REG_IRQ_STATUS, 32'h0);
+    expect_register("SMOOTH", REG_SMOOTH, 32'h0100);
+    expect_register("PRIOR", REG_PRIOR, 32'h0010);
+    expect_register("THRESHOLD", REG_THRESHOLD, 32'h0200);
+    axil_read(REG_STATUS, status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b1)
+      fail($sformatf("STATUS 0x%08h after cfg reset: block not running or solver not busy", status));
+    expect_register("MATCH_COUNT after cfg reset", REG_MATCH_COUNT,
+                    32'(case_counts[0][8:0]) | (32'(case_counts[2][8:0]) << 16));
+
+    wait_solve(1, 1, solve_cycles);
+    start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
+    wait_rows(ROWS_PER_BAND + 32);
+  endtask
+
+  // ===========================================================================
+  // Range ends, drops and an empty seam
+  // ===========================================================================
+
+  task automatic run_edges();
+    int          solve_cycles;
+    logic [31:0] data;
+    load_case("edges");
+    band_seam[0] = 0;
+    band_seam[1] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    send_list(0);
+    wait_solve(0, 0, solve_cycles);
+    if (list_dropped == 0)
+      fail("the edges case drops no match");
+    expect_register("DROP_COUNT", REG_DROP_COUNT, list_dropped);
+    expect_register("IRQ_STATUS after drops", REG_IRQ_STATUS, IRQ_MATCH_DROPPED);
+    axil_write(REG_IRQ_STATUS, IRQ_MATCH_DROPPED);
+    axil_write(REG_DROP_COUNT, 32'h0);
+    expect_register("DROP_COUNT after a write", REG_DROP_COUNT, 32'h0);
+
+    // An empty seam is one beat of confidence zero, sent here with reserved
+    // bits set and the wrong seam in tuser
+    match_faults = 1'b1;
+    send_list(1);
+    match_faults = 1'b0;
+    wait_solve(1, 1, solve_cycles);
+    expect_register("IRQ_STATUS after the empty seam", REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
+    axil_write(REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
+    expect_register("IRQ_STATUS after clearing PROTOCOL_ERROR", REG_IRQ_STATUS, 32'h0);
+
+    // Band 1 carries pixel protocol errors
+    second_band_faults = 1'b1;
+    start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
+    wait (pixel_accepted[0] >= BAND_BEATS - BEATS_PER_ROW);
+    expect_register("IRQ_STATUS in band 0", REG_IRQ_STATUS, 32'h0);
+
+    // The first-beat errors may also show when band 1 starts at the warp
+    wait_rows(ROWS_PER_BAND + 1);
+    wait_cycles(32);
+    expect_register("IRQ_STATUS at the start of band 1", REG_IRQ_STATUS,
+                    IRQ_BAND_DONE | IRQ_PROTOCOL_ERROR);
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_DONE | IRQ_PROTOCOL_ERROR);
+    expect_register("IRQ_STATUS after clearing", REG_IRQ_STATUS, 32'h0);
+
+    for (int fault = 1; fault <= 4; fault++) begin
+      wait (pixel_accepted[0] >= BAND_BEATS + (fault * FAULT_SPACING + 1) * BEATS_PER_ROW
+            && pixel_accepted[1] >= BAND_BEATS + (fault * FAULT_SPACING + 1) * BEATS_PER_ROW);
+      axil_read(REG_IRQ_STATUS, data);
+      if ((data & IRQ_PROTOCOL_ERROR) == 0)
+        fail($sformatf("no PROTOCOL_ERROR for the error in band 1 row %0d", fault * FAULT_SPACING));
+      axil_write(REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
+      axil_read(REG_IRQ_STATUS, data);
+      if ((data & IRQ_PROTOCOL_ERROR) != 0)
+        fail($sformatf("PROTOCOL_ERROR set again after band 1 row %0d", fault * FAULT_SPACING));
+    end
+    wait_rows(ROWS_PER_BAND + 4 * FAULT_SPACING);
+  endtask
+
+  // ===========================================================================
+  // Skipped band and a band ahead of its solve
+  // ===========================================================================
+
+  task automatic run_sequence();
+    int          solve_cycles;
+    int          early_beats;
+    logic [31:0] data;
+    load_case("sequence");
+    band_seam[0] = 0;
+    band_seam[1] = 0;
+    band_seam[2] = 1;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
+    start_block();
+
+    // Both seams solved before the seam 0 band
+    send_list(0);
+    send_list(1);
+    wait_solve(0, 0, solve_cycles);
+    wait_solve(1, 1, solve_cycles);
+    expect_register("STATUS with both seams ready", REG_STATUS,
+                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
+                    | STATUS_PRIOR_SEAM1);
+    axil_write(REG_CTRL, 32'h1);
+    expect_register("STATUS after START while running", REG_STATUS,
+                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
+                    | STATUS_PRIOR_SEAM1);
+
+    // Band 1 of frame 0 is left out. Band 0 of frame 1 follows band 0 of
+    // frame 0 at once, and its list is offered while band 0 is warped.
+    start_bands(0, 0, ROWS_PER_BAND, 1, 0, ROWS_PER_BAND);
+    fork
+      send_list(0);
+    join_none
+    wait_rows(16);
+    if (match_stall_run < 256)
+      fail("the frame 1 list was taken while the seam 0 band was warped");
+
+    // Rows 0 to 6 of the waiting band fit in the ring behind the last rows
+    // of band 0, plus the write queue
+    wait_rows(ROWS_PER_BAND);
+    while (match_busy)
+      @(negedge core_clk);
+    wait_cycles(2000);
+    early_beats = pixel_accepted[0] - BAND_BEATS;
+    $display("band 0 of frame 1: %0d beats taken while its solve runs", early_beats);
+    if (early_beats > 7 * BEATS_PER_ROW + 8)
+      fail($sformatf("%0d beats of a band taken ahead of its solve", early_beats));
+    if (pixel_stall_run[0] < 1000 || pixel_stall_run[1] < 1000)
+      fail("the band ahead of its solve was not held in the ring");
+
+    wait_solve(0, 2, solve_cycles);
+    axil_read(REG_IRQ_STATUS, data);
+    if ((data & IRQ_BAND_SKIPPED) == 0)
+      fail($sformatf("IRQ_STATUS 0x%08h without BAND_SKIPPED", data));
+    axil_read(REG_STATUS, data);
+    if (data[5:4] !== 2'b00 || data[7:6] !== 2'b11)
+      fail($sformatf("STATUS 0x%08h after the skipped band", data));
+
+    send_list(1);
+    wait_solve(1, 3, solve_cycles);
+    wait_rows(ROWS_PER_BAND + 32);
+  endtask
+
+  // ===========================================================================
+  // Run selection and watchdog
+  // ===========================================================================
+
+  initial begin
+    int limit_cycles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed_generators();
+
+    case (test_name)
+      "workload":     limit_cycles = 1_300_000;
+      "edges":        limit_cycles = 750_000;
+      "sequence":     limit_cycles = 750_000;
+      "cfg_reset":    limit_cycles = 750_000;
+      default:        limit_cycles = 300_000;
+    endcase
+
+    fork
+      begin
+        #(period_ns * limit_cycles);
+        $display("ERROR watchdog: run %s still going at cycle %0d", test_name, cycle);
+        $display("BENCH FAIL");
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":     run_workload();
+      "half":         run_half();
+      "idle":         run_idle();
+      "backpressure": run_backpressure();
+      "core_reset":   run_core_reset();
+      "cfg_reset":    run_cfg_reset();
+      "edges":        run_edges();
+      "sequence":     run_sequence();
+      default:        fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
