@@ -595,15 +595,18 @@ module mws_warp_addr (
 
       assign field[lane] = {top[1:0], weight_y, weight_x, offset};
 
-      always_comb begin
-        lane_used[lane] = 3'd0;
-        lane_quad[lane] = 6'd0;
-        lane_used[lane][top[1:0]]          = 1'b1;
-        lane_quad[lane][2*top[1:0] +: 2]   = top[3:2];
-        if (weight_y != 6'd0) begin
-          lane_used[lane][bottom[1:0]]        = 1'b1;
-          lane_quad[lane][2*bottom[1:0] +: 2] = bottom[3:2];
-        end
+      // Pairs read by this lane, each with its quad; a select per pair
+      // keeps synthesis and simulation reading this alike.
+      for (genvar pair = 0; pair < 3; pair++) begin : g_pair
+        logic top_here;
+        logic bottom_here;
+
+        assign top_here    = top[1:0] == 2'(pair);
+        assign bottom_here = (weight_y != 6'd0) & (bottom[1:0] == 2'(pair));
+        assign lane_used[lane][pair]        = top_here | bottom_here;
+        assign lane_quad[lane][2*pair +: 2] = top_here    ? top[3:2]
+                                            : bottom_here ? bottom[3:2]
+                                            : 2'b00;
       end
     end
 
