@@ -1,0 +1,70 @@
+# ===========================================================================
+# Makefile  build of the mws_top block
+# ===========================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+DESIGN_TOP   := mws_top
+FLOW_DIR     ?= build/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram_256x128 fakeram7_64x256 fakeram_256x64
+THREADS      ?= 4
+
+# Sources and constraints as the sign-off configuration lists them
+RTL_DIR      ?= rtl
+RTL_FILES    ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+FUNC_SDC     ?= sdc/$(DESIGN_TOP)_func.sdc
+SDC_FILES    ?= $(FUNC_SDC) sdc/$(DESIGN_TOP)_ports.tcl
+SYNTH_SDC    ?= $(FUNC_SDC)
+SYNTH_DIR    := $(FLOW_DIR)/synth
+
+export DESIGN_TOP FLOW_DIR PLATFORM_DIR MACROS THREADS
+export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
+
+include tools/tools.mk
+
+LOG_DIR      := $(FLOW_DIR)/logs
+
+.PHONY: synth floorplan pdn place picture clean-flow
+
+synth:     $(SYNTH_DIR)/$(DESIGN_TOP).v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+place:     $(FLOW_DIR)/place.odb
+picture:   $(FLOW_DIR)/place.png
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	$(SYNTH_CMD) 2>&1 | tee $(LOG_DIR)/synth.log
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FILES) flow/floorplan.tcl flow/libraries.tcl
+	mkdir -p $(LOG_DIR)
+	$(LAYOUT_CMD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl
+	$(LAYOUT_CMD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/libraries.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	$(LAYOUT_CMD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
+
+# The layout tool draws no pictures, so OpenROAD renders the placed DEF
+$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	test -s $@
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/reports $(LOG_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.png

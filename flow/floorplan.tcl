@@ -1,0 +1,208 @@
+# ===========================================================================
+# floorplan.tcl  outline, macro row, pins and taps of mws_top
+# ===========================================================================
+
+set top      $::env(DESIGN_TOP)
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+source flow/libraries.tcl
+
+read_verilog $flow_dir/synth/$top.v
+link_design $top
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set utilization 0.62
+set aspect      5.0
+set row_height  0.270
+set site_width  0.054
+set margin      1.080
+
+# Core width is exactly five times its height in whole rows and sites
+set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set rows        [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
+set sites       [expr {int(round($rows * $row_height * $aspect / $site_width))}]
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows)" \
+  $cell_area $macro_area $core_width $core_height $rows]
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Widths from west to east for a 557 um core, scaled to the real one
+set region_plan {control 40 solver 145 view_a 156 warp 60 view_b 156}
+set scale [expr {$core_width / 557.0}]
+set x $margin
+foreach {region width} $region_plan {
+  set region_x0($region) $x
+  set x [expr {$x + $width * $scale}]
+  set region_x1($region) $x
+}
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The one instance of an SRAM master whose name, read without escapes,
+# holds the given part
+proc macro_of {master_name part} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {[string first $part [string map {\\ {}} [$inst getName]]] >= 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances of $master_name match $part"
+  }
+  return [lindex $found 0]
+}
+
+# The x on the site grid and the y on the M4 pitch, so the SRAM pins on
+# M4 sit on tracks
+proc put_macro {inst x y orientation} {
+  set x [expr {round($x / 0.054) * 0.054}]
+  set y [expr {ceil($y / 0.048) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
+set back_gap 1.0
+set floor    $margin
+
+# Solver stacks from west to east, each listed from the south up. Each
+# pair of stacks faces one channel: the match lists and the iterates
+# (spread, sweeps), then the coefficients and the solutions (sweeps,
+# copy, warp reads). SRAM pins lie on the west edge in R0 and on the
+# east edge in MY.
+set stacks {
+  {MY fakeram_256x64  {u_match_intake.g_list[0] u_match_intake.g_list[1]}}
+  {R0 fakeram7_64x256 {u_solver.u_ping u_solver.u_pong}}
+  {MY fakeram7_64x256 {u_solver.u_coef u_solver.g_solution[0]}}
+  {R0 fakeram7_64x256 {u_solver.g_solution[1]}}
+}
+
+set stack_sum 0.0
+foreach stack $stacks {
+  set master [[ord::get_db] findMaster [lindex $stack 1]]
+  set stack_sum [expr {$stack_sum + double([$master getWidth]) / $dbu}]
+}
+set solver_width   [expr {$region_x1(solver) - $region_x0(solver)}]
+set solver_channel [expr {($solver_width - $stack_sum - 3 * $back_gap) / 2.0}]
+
+set x [expr {$region_x0(solver) + $back_gap}]
+foreach stack $stacks gap_after [list $solver_channel $back_gap $solver_channel 0] {
+  lassign $stack orientation master_name parts
+  set master [[ord::get_db] findMaster $master_name]
+  set y $floor
+  foreach part $parts {
+    put_macro [macro_of $master_name $part] $x $y $orientation
+    set y [expr {$y + double([$master getHeight]) / $dbu + $back_gap}]
+  }
+  set x [expr {$x + double([$master getWidth]) / $dbu + $gap_after}]
+}
+
+# Line buffers, three pairs a view. Each pair faces its own channel,
+# with the even words to the west and the odd words to the east.
+set line_width [expr {double([[[ord::get_db] findMaster fakeram_256x128] getWidth]) / $dbu}]
+foreach view {a b} {
+  set region_width [expr {$region_x1(view_$view) - $region_x0(view_$view)}]
+  set channel      [expr {($region_width - 6 * $line_width - 4 * $back_gap) / 3.0}]
+  set x [expr {$region_x0(view_$view) + $back_gap}]
+  foreach pair {0 1 2} {
+    put_macro [macro_of fakeram_256x128 "u_line_buffer_$view.g_pair\[$pair\].g_macro\[0\]"] $x $floor MY
+    set x [expr {$x + $line_width + $channel}]
+    put_macro [macro_of fakeram_256x128 "u_line_buffer_$view.g_pair\[$pair\].g_macro\[1\]"] $x $floor R0
+    set x [expr {$x + $line_width + $back_gap}]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Rows, taps and keep-outs
+# ---------------------------------------------------------------------------
+
+# Every SRAM keeps a 2 um halo free of cells, held by a hard blockage for
+# the placer and the legalizer. Rows stop a little further out, at a
+# whole number of rows and sites.
+set keepout [expr {round(2.0 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  odb::dbBox_create $inst $keepout $keepout $keepout $keepout
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]
+}
+
+set halo 2.16
+tapcell -distance 20 \
+  -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo \
+  -halo_width_y $halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+proc edge_span {edge region} {
+  return [format "%s:%.2f-%.2f" $edge $::region_x0($region) $::region_x1($region)]
+}
+
+set_io_pin_constraint -pin_names [get_ports s_match_*] -region [edge_span top solver]
+set_io_pin_constraint -pin_names [get_ports s_pix_a_*] -region [edge_span top view_a]
+set_io_pin_constraint -pin_names [get_ports s_pix_b_*] -region [edge_span top view_b]
+set_io_pin_constraint -pin_names [get_ports m_pix_*]   -region [edge_span bottom warp]
+set_io_pin_constraint -pin_names [get_ports {s_axil_* irq *_clk *_rst_n scan_*}] -region left:*
+
+place_pins -hor_layers M4 -ver_layers M5
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+write_db  $flow_dir/floorplan.odb
+write_def $flow_dir/floorplan.def
