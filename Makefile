@@ -28,9 +28,12 @@ export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
 
 include tools/tools.mk
 
+# Stage and check rules kept beside their scripts
+-include tools/equiv.mk tools/sim.mk flow/backend.mk flow/scan.mk scripts/checks.mk
+
 LOG_DIR      := $(FLOW_DIR)/logs
 
-.PHONY: synth floorplan pdn place picture clean-flow
+.PHONY: synth floorplan pdn place picture clean-flow ci check-floorplan-bad
 
 synth:     $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -68,3 +71,20 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/reports $(LOG_DIR) $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# The test command of the project: model, function, flow and layout checks
+ci:
+	bash scripts/ci.sh
+
+# The floorplan check must fail on a layout that breaks each of its targets.
+# Its log goes to a file, so that its closing line is not read as the test
+# result of the run.
+check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
+	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/mws_top_bad.def \
+	    --flow tests/cases/floorplan_bad --pending /dev/null > $(FLOW_DIR)/floorplan_bad.log
+	test "$$(grep -c '^FAIL' $(FLOW_DIR)/floorplan_bad.log)" -eq 7

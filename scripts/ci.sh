@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh  checks run on every landing
+# ===========================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+JOBS=${JOBS:-8}
+mkdir -p "$CI_DIR"
+
+passed=0
+failed=0
+failures=()
+
+# Each check runs to its end and keeps its log; a check that cannot run
+# counts as failed.
+check() {
+    local name=$1
+    shift
+    local log="$CI_DIR/$name.log"
+    local start=$SECONDS
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        printf 'PASS  %-14s %5d s\n' "$name" $((SECONDS - start))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-14s %5d s  see %s\n' "$name" $((SECONDS - start)) "$log"
+        tail -n 15 "$log" | sed 's/^/      /'
+    fi
+}
+
+# ---------------------------------------------------------------------------
+# Model and function
+# ---------------------------------------------------------------------------
+
+check model      python3 model/test_model.py
+check function   signoff run signoff/mws_top.toml --only lock,design,bench,coverage,mutants \
+                   --out "$CI_DIR/function" -j "$JOBS"
+
+# ---------------------------------------------------------------------------
+# Full-size flow, as far as it goes
+# ---------------------------------------------------------------------------
+
+check flow       make place picture
+check floorplan  python3 scripts/check_floorplan.py build/flow/place.def
+check bad_floorplan make check-floorplan-bad
+check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
+                   --out "$CI_DIR/early" -j "$JOBS"
+check equiv      make equiv
+
+# ---------------------------------------------------------------------------
+# Result
+# ---------------------------------------------------------------------------
+
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
