@@ -13,19 +13,19 @@ The block's ports are listed by interface in the following table. Input and
 output delays are budgets of the surrounding logic in mode ``func``, counted
 from the mean clock arrival at the block's registers.
 
-==================  ===============================================================  =====  ========  ===========  ============
-Interface           Ports                                                            Side   Clock     Input delay  Output delay
-==================  ===============================================================  =====  ========  ===========  ============
-View A pixels       s_pix_a_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]      north  core_clk  300 ps       300 ps
-View B pixels       s_pix_b_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]      north  core_clk  300 ps       300 ps
-Matches             s_match_tvalid, _tready, _tdata[63:0], _tlast, _tuser[0:0]       north  core_clk  330 ps       300 ps
-Output pixels       m_pix_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]        south  core_clk  300 ps       300 ps
-Register access     s_axil_aw*, _w*, _b*, _ar*, _r* (AXI4-Lite)                      west   cfg_clk   740 ps       740 ps
-Interrupt           irq                                                              west   cfg_clk                600 ps
-Clocks              core_clk, cfg_clk                                                west
-Resets              core_rst_n, cfg_rst_n (active low, asynchronous)                 west
-Scan                scan_mode, scan_en, scan_in[15:0], scan_out[15:0]                west   both
-==================  ===============================================================  =====  ========  ===========  ============
+===============  ===========================================================  =====  ========  ===========  ============
+Interface        Ports                                                        Side   Clock     Input delay  Output delay
+===============  ===========================================================  =====  ========  ===========  ============
+View A pixels    s_pix_a_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]  north  core_clk  300 ps       300 ps
+View B pixels    s_pix_b_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]  north  core_clk  300 ps       300 ps
+Matches          s_match_tvalid, _tready, _tdata[63:0], _tlast, _tuser[0:0]   north  core_clk  330 ps       300 ps
+Output pixels    m_pix_tvalid, _tready, _tdata[127:0], _tlast, _tuser[1:0]    south  core_clk  300 ps       300 ps
+Register access  s_axil_aw*, _w*, _b*, _ar*, _r* (AXI4-Lite)                  west   cfg_clk   740 ps       740 ps
+Interrupt        irq                                                          west   cfg_clk                600 ps
+Clocks           core_clk, cfg_clk                                            west
+Resets           core_rst_n, cfg_rst_n (active low, asynchronous)             west
+Scan             scan_mode, scan_en, scan_in[15:0], scan_out[15:0]            west   both
+===============  ===========================================================  =====  ========  ===========  ============
 
 The AXI4-Lite port has a 12-bit address and 32-bit data. Its signals are
 s_axil_awvalid, s_axil_awready, s_axil_awaddr[11:0], s_axil_wvalid,
@@ -90,26 +90,26 @@ with bits 1:0 set, or one not listed, reads as zero and ignores writes. Every
 access returns OKAY. wstrb selects the bytes that a write changes. RO fields
 hold values kept in the core_clk domain.
 
-========  =============  ======  ==========  =============================================================
-Offset    Name           Access  Reset       Fields
-========  =============  ======  ==========  =============================================================
-0x000     ID             RO      0x4D575301  identifies the block and its version
-0x004     CTRL           WO      0           bit 0 START: write 1 to leave the halted state; reads 0
-0x008     STATUS         RO      see 3.1     bit 0 RUNNING, bit 1 SOLVER_BUSY, bit 2 BAND_ACTIVE, bits 5:4
-                                             SOLUTION_READY (seam 1, seam 0), bits 7:6 PRIOR_VALID, bit 8
-                                             MATCH_SEAM, bit 9 BAND_SEAM, bit 10 CORE_IN_RESET
-0x00C     IRQ_STATUS     RW1C    0           bit 0 SOLVE_DONE, bit 1 BAND_DONE, bit 2 MATCH_DROPPED, bit 3
-                                             PROTOCOL_ERROR, bit 4 BAND_SKIPPED, bit 5 CORE_RESET
-0x010     IRQ_ENABLE     RW      0           one enable for each IRQ_STATUS bit
-0x014     SMOOTH         RW      0x0100      bits 15:0 smoothness weight ls
-0x018     PRIOR          RW      0x0010      bits 15:0 prior weight lt (0 acts as 1)
-0x01C     THRESHOLD      RW      0x0200      bits 15:0 residual threshold, 1/256 pixel
-0x020     MATCH_COUNT    RO      0           bits 8:0 matches stored in the last seam 0 list, 24:16 seam 1
-0x024     OUTLIER_COUNT  RO      0           bits 8:0 outliers of the last seam 0 solve, 24:16 seam 1
-0x028     DROP_COUNT     RW      0           bits 15:0 matches dropped at intake, saturating; a write clears
-0x02C     SOLVE_CYCLES   RO      0           bits 15:0 cycles from the last match beat to solver done, last
-                                             solve, saturating
-========  =============  ======  ==========  =============================================================
+======  =============  ======  ==========  ===============================================================
+Offset  Name           Access  Reset       Fields
+======  =============  ======  ==========  ===============================================================
+0x000   ID             RO      0x4D575301  identifies the block and its version
+0x004   CTRL           WO      0           bit 0 START: write 1 to leave the halted state; reads 0
+0x008   STATUS         RO      see 3.1     bit 0 RUNNING, bit 1 SOLVER_BUSY, bit 2 BAND_ACTIVE, bits 5:4
+                                           SOLUTION_READY (seam 1, seam 0), bits 7:6 PRIOR_VALID, bit 8
+                                           MATCH_SEAM, bit 9 BAND_SEAM, bit 10 CORE_IN_RESET
+0x00C   IRQ_STATUS     RW1C    0           bit 0 SOLVE_DONE, bit 1 BAND_DONE, bit 2 MATCH_DROPPED, bit 3
+                                           PROTOCOL_ERROR, bit 4 BAND_SKIPPED, bit 5 CORE_RESET
+0x010   IRQ_ENABLE     RW      0           one enable for each IRQ_STATUS bit
+0x014   SMOOTH         RW      0x0100      bits 15:0 smoothness weight ls
+0x018   PRIOR          RW      0x0010      bits 15:0 prior weight lt (0 acts as 1)
+0x01C   THRESHOLD      RW      0x0200      bits 15:0 residual threshold, 1/256 pixel
+0x020   MATCH_COUNT    RO      0           bits 8:0 matches stored in the last seam 0 list, 24:16 seam 1
+0x024   OUTLIER_COUNT  RO      0           bits 8:0 outliers of the last seam 0 solve, 24:16 seam 1
+0x028   DROP_COUNT     RW      0           bits 15:0 matches dropped at intake, saturating; a write clears
+0x02C   SOLVE_CYCLES   RO      0           bits 15:0 cycles from the last match beat to solver done, last
+                                           solve, saturating
+======  =============  ======  ==========  ===============================================================
 
 3.1 STATUS
 ----------
@@ -128,16 +128,16 @@ reset. While it is high the other STATUS fields read as zero.
 irq is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit,
 and is driven from a flop. The events are listed in the following table.
 
-================  ==================================================================
-Bit               Set when
-================  ==================================================================
-SOLVE_DONE        a seam's solve ends and its solution is stored
-BAND_DONE         the last output beat of a band is taken by m_pix_tready
-MATCH_DROPPED     a match is dropped at intake (section 2.2)
-PROTOCOL_ERROR    any protocol error of sections 2.1 and 2.2
-BAND_SKIPPED      a band arrives for the other seam than expected (plan, section 5.2)
-CORE_RESET        the core_clk logic enters reset
-================  ==================================================================
+==============  ===================================================================
+Bit             Set when
+==============  ===================================================================
+SOLVE_DONE      a seam's solve ends and its solution is stored
+BAND_DONE       the last output beat of a band is taken by m_pix_tready
+MATCH_DROPPED   a match is dropped at intake (section 2.2)
+PROTOCOL_ERROR  any protocol error of sections 2.1 and 2.2
+BAND_SKIPPED    a band arrives for the other seam than expected (plan, section 5.2)
+CORE_RESET      the core_clk logic enters reset
+==============  ===================================================================
 
 4. Concurrent Requests
 ======================
@@ -145,19 +145,19 @@ CORE_RESET        the core_clk logic enters reset
 Where two requests meet on one register or resource, the outcome is as listed
 in the following table.
 
-==============================================================  ===================================================================
-Case                                                            Outcome
-==============================================================  ===================================================================
-AXI4-Lite read and write presented in the same cycle            the write is performed first; the read returns the value after it
-Write of 1 to an IRQ_STATUS bit in the cycle its event occurs   the bit stays set
-DROP_COUNT write in the cycle a match is dropped                the count becomes 1
-SMOOTH, PRIOR or THRESHOLD written during a solve               the solve keeps the values copied at its start
-START written while running                                     ignored
-Match list for a seam whose band is READY or WARPING            held by tready until that band has been warped
-Band that arrives before its seam's solve ends                  held in the ring, with tready low once the ring is full
-Both seams solved before the seam 0 band arrives                both solutions wait; the bands are taken in order
-Band for the seam other than the expected one                   the expected seam's band counts as skipped (plan, section 5.2)
-==============================================================  ===================================================================
+=============================================================  =================================================================
+Case                                                           Outcome
+=============================================================  =================================================================
+AXI4-Lite read and write presented in the same cycle           the write is performed first; the read returns the value after it
+Write of 1 to an IRQ_STATUS bit in the cycle its event occurs  the bit stays set
+DROP_COUNT write in the cycle a match is dropped               the count becomes 1
+SMOOTH, PRIOR or THRESHOLD written during a solve              the solve keeps the values copied at its start
+START written while running                                    ignored
+Match list for a seam whose band is READY or WARPING           held by tready until that band has been warped
+Band that arrives before its seam's solve ends                 held in the ring, with tready low once the ring is full
+Both seams solved before the seam 0 band arrives               both solutions wait; the bands are taken in order
+Band for the seam other than the expected one                  the expected seam's band counts as skipped (plan, section 5.2)
+=============================================================  =================================================================
 
 5. Resets
 =========
@@ -171,23 +171,23 @@ outputs may rise at the third edge after the reset rises, and the logic runs
 from the fourth, so the first handshake that can complete is at the fourth
 edge.
 
-=====================================  ==========================================================================  ==========================================
-Item                                   core_rst_n alone                                                            cfg_rst_n alone
-=====================================  ==========================================================================  ==========================================
-s_pix_a_tready, s_pix_b_tready,        low from the third edge after the fall to the third after the rise; then   unaffected
+=====================================  ===================================================================================  =============================================
+Item                                   core_rst_n alone                                                                     cfg_rst_n alone
+=====================================  ===================================================================================  =============================================
+s_pix_a_tready, s_pix_b_tready,        low from the third edge after the fall to the third after the rise; then unaffected
 s_match_tready                         high, with beats discarded until START
-m_pix_tvalid                           low from the third edge after the fall; beats in flight are lost           unaffected
-Match lists, rings, solver state       cleared; both seams IDLE, both prior-valid flags cleared                   unaffected
-Solve in progress                      abandoned                                                                   completes with the values copied at its start
-s_axil_awready, wready, arready,       unaffected                                                                  low until release
+m_pix_tvalid                           low from the third edge after the fall; beats in flight are lost unaffected
+Match lists, rings, solver state       cleared; both seams IDLE, both prior-valid flags cleared unaffected
+Solve in progress                      abandoned                                                                            completes with the values copied at its start
+s_axil_awready, wready, arready,       unaffected                                                                           low until release
 bvalid, rvalid
-irq                                    unaffected (CORE_RESET is set)                                              low until an enabled event occurs
-CTRL, IRQ_STATUS, IRQ_ENABLE, SMOOTH,  unaffected, except IRQ_STATUS.CORE_RESET                                    reset values
+irq                                    unaffected (CORE_RESET is set)                                                       low until an enabled event occurs
+CTRL, IRQ_STATUS, IRQ_ENABLE, SMOOTH,  unaffected, except IRQ_STATUS.CORE_RESET                                             reset values
 PRIOR, THRESHOLD
-STATUS, MATCH_COUNT, OUTLIER_COUNT,    reset values                                                                unaffected
+STATUS, MATCH_COUNT, OUTLIER_COUNT,    reset values                                                                         unaffected
 DROP_COUNT, SOLVE_CYCLES
-Core events during the reset           none                                                                        lost
-=====================================  ==========================================================================  ==========================================
+Core events during the reset           none                                                                                 lost
+=====================================  ===================================================================================  =============================================
 
 After core_rst_n is released the block is halted (plan, section 5.1), so a beat
 offered on any core_clk input from the first cycle after release is accepted

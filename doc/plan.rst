@@ -26,17 +26,17 @@ memory. The block idles for the rest of the frame.
 The band geometry used throughout this document is given in the following
 table.
 
-=====================  ==========================================
-Quantity               Value
-=====================  ==========================================
-Band                   512 columns (x) by 3840 rows (y)
-Cell                   128 columns by 64 rows
-Vertex grid            5 columns (i = 0..4) by 61 rows (j = 0..60)
-Vertex (i, j) at       x = 128 i, y = 64 j
-Pixel                  Y, Cb, Cr, 10 bits each (4:4:4)
-Beat                   4 pixels, 128 words per band row
-Band                   491,520 beats
-=====================  ==========================================
+================  ===========================================
+Quantity          Value
+================  ===========================================
+Band              512 columns (x) by 3840 rows (y)
+Cell              128 columns by 64 rows
+Vertex grid       5 columns (i = 0..4) by 61 rows (j = 0..60)
+Vertex (i, j) at  x = 128 i, y = 64 j
+Pixel             Y, Cb, Cr, 10 bits each (4:4:4)
+Beat              4 pixels, 128 words per band row
+Band              491,520 beats
+================  ===========================================
 
 2. Units
 ========
@@ -45,19 +45,19 @@ The block is divided into the units listed in the following table. Each is
 one module in its own file. The sizes are the plan's estimates in placed
 cells.
 
-=====================  ========  ===================================================================  ===========
-Unit                   Clock     Function                                                             Cells
-=====================  ========  ===================================================================  ===========
-mws_regs               cfg_clk   AXI4-Lite slave, registers, interrupt                                3,000
-mws_event_stretch      core_clk  holds each core event for two cycles for the cfg_clk side            50
-mws_match_intake       core_clk  match port, match lists, seam sequencing, run control                1,000
-mws_solver             core_clk  spread, reciprocal, 48 Jacobi sweeps, outlier pass, re-solve, copy   28,000
-mws_line_buffer (2)    core_clk  pixel port, write queue, six SRAMs, three row fetch windows          5,000 each
-mws_warp_addr          core_clk  band control, lane displacements, sample positions, fetch plan     6,000
-mws_sampler (2)        core_clk  bilinear resampling of four lanes of one view                        10,000 each
-mws_blend              core_clk  feather blend, output register and FIFO                              4,000
-mws_top                both      instances and wiring only
-=====================  ========  ===================================================================  ===========
+===================  ========  ====================================================================  ===========
+Unit                 Clock     Function                                                              Cells
+===================  ========  ====================================================================  ===========
+mws_regs             cfg_clk   AXI4-Lite slave, registers, interrupt                                 3,000
+mws_event_stretch    core_clk  holds each core event for two cycles for the cfg_clk side             50
+mws_match_intake     core_clk  match port, match lists, seam sequencing, run control                 1,000
+mws_solver           core_clk  spread, reciprocal, 48 Jacobi sweeps, outlier pass, re-solve, copy    28,000
+mws_line_buffer (2)  core_clk  pixel port, write queue, six SRAMs, three row fetch windows           5,000 each
+mws_warp_addr        core_clk  band control, lane displacements, sample positions, fetch plan 6,000
+mws_sampler (2)      core_clk  bilinear resampling of four lanes of one view                         10,000 each
+mws_blend            core_clk  feather blend, output register and FIFO                               4,000
+mws_top              both      instances and wiring only
+===================  ========  ====================================================================  ===========
 
 SRAMs, clock gates and reset synchronizers sit behind the wrappers
 ``mws_sram_256x128``, ``mws_sram_64x256``, ``mws_sram_256x64``,
@@ -79,12 +79,12 @@ lane below 4 misses the band time (655,360 cycles at 3 lanes).
 The block has two clocks, both entering as ports on the west edge. They are
 listed in the following table.
 
-========  =========  ==============================================================  ====================================
-Clock     Period     Source                                                          Contents
-========  =========  ==============================================================  ====================================
-core_clk  740.7 ps   chip clock generator                                            datapaths, SRAMs, stream ports
-cfg_clk   1481.4 ps  core_clk divided by 2 outside the block, rising edges aligned   AXI4-Lite slave, registers, irq
-========  =========  ==============================================================  ====================================
+========  =========  =============================================================  ===============================
+Clock     Period     Source                                                         Contents
+========  =========  =============================================================  ===============================
+core_clk  740.7 ps   chip clock generator                                           datapaths, SRAMs, stream ports
+cfg_clk   1481.4 ps  core_clk divided by 2 outside the block, rising edges aligned  AXI4-Lite slave, registers, irq
+========  =========  =============================================================  ===============================
 
 The two clocks are synchronous. Both are created on their ports with aligned
 waveforms, and every path between them is timed, so no synchronizer is used
@@ -141,16 +141,16 @@ A match beat carries one feature match in the fields listed in the following
 table. tuser[0] gives the seam and tlast marks the last match of the seam's
 list.
 
-========  ==================  ==================================================
-Bits      Field               Format
-========  ==================  ==================================================
-8:0       column x            unsigned, 0 to 511
-20:9      row y               unsigned; 3840 and above lie outside the band
-32:21     disparity dx        signed, 8 fraction bits (1/256 pixel)
-44:33     disparity dy        signed, 8 fraction bits
-52:45     confidence c        unsigned, 0 to 255
-63:53     reserved            zero
-========  ==================  ==================================================
+=====  ============  =============================================
+Bits   Field         Format
+=====  ============  =============================================
+8:0    column x      unsigned, 0 to 511
+20:9   row y         unsigned; 3840 and above lie outside the band
+32:21  disparity dx  signed, 8 fraction bits (1/256 pixel)
+44:33  disparity dy  signed, 8 fraction bits
+52:45  confidence c  unsigned, 0 to 255
+63:53  reserved      zero
+=====  ============  =============================================
 
 5. Seam Sequencing
 ==================
@@ -173,15 +173,15 @@ the three inputs always restart together at seam 0.
 Each seam has one state, kept in mws_match_intake. The states and their
 transitions are listed in the following table.
 
-=========  ====================================================================  ==============================================
-State      Meaning                                                               Left when
-=========  ====================================================================  ==============================================
-IDLE       no solution waits for a band                                          first match beat of the seam is taken: INTAKE
-INTAKE     match list being stored                                               tlast beat taken: SOLVING
-SOLVING    waiting for or in the solver                                          solver done: READY (IDLE if the band was skipped)
-READY      solution stored, band not started                                     band starts: WARPING; band skipped: IDLE
-WARPING    band being warped from the seam's solution memory                     last output beat of the band sent: IDLE
-=========  ====================================================================  ==============================================
+=======  =================================================  =================================================
+State    Meaning                                            Left when
+=======  =================================================  =================================================
+IDLE     no solution waits for a band                       first match beat of the seam is taken: INTAKE
+INTAKE   match list being stored                            tlast beat taken: SOLVING
+SOLVING  waiting for or in the solver                       solver done: READY (IDLE if the band was skipped)
+READY    solution stored, band not started                  band starts: WARPING; band skipped: IDLE
+WARPING  band being warped from the seam's solution memory  last output beat of the band sent: IDLE
+=======  =================================================  =================================================
 
 The match intake expects the lists in the order seam 0, seam 1, seam 0 and so
 on. It takes a list's beats only while that seam is IDLE or INTAKE, so a new
@@ -306,15 +306,15 @@ gives the number of outliers of the last solve of each seam.
 The solver uses five 64 x 256 SRAMs. Each word holds one vertex row, vertex i
 in bits 48i+47 to 48i. The layouts are listed in the following table.
 
-=================  ====================================================================
-Memory             Vertex field (48 bits, or 51 for coefficients)
-=================  ====================================================================
-ping               spread: Bx (23:0), By (47:24); sweeps: dx (23:0), dy (47:24)
-pong               spread: A (23:0); sweeps: dx (23:0), dy (47:24)
-coefficients       K (16:0), Cx (33:17), Cy (50:34), vertex i at bits 51i+50 to 51i
-solution seam 0    dx (23:0), dy (47:24); the warp's mesh and the next prior
-solution seam 1    as seam 0
-=================  ====================================================================
+===============  ================================================================
+Memory           Vertex field (48 bits, or 51 for coefficients)
+===============  ================================================================
+ping             spread: Bx (23:0), By (47:24); sweeps: dx (23:0), dy (47:24)
+pong             spread: A (23:0); sweeps: dx (23:0), dy (47:24)
+coefficients     K (16:0), Cx (33:17), Cy (50:34), vertex i at bits 51i+50 to 51i
+solution seam 0  dx (23:0), dy (47:24); the warp's mesh and the next prior
+solution seam 1  as seam 0
+===============  ================================================================
 
 A sweep reads one row of the previous iterate, the prior and the coefficients
 each cycle and writes one row of the new iterate, so ping and pong alternate
@@ -322,17 +322,17 @@ as source and destination. The solve time from the last match beat to solver
 done must not exceed 40,000 cycles. The planned budget for 256 matches is
 given in the following table.
 
-====================================  ================  ======  =======
-Step                                  Cycles per pass   Passes  Cycles
-====================================  ================  ======  =======
-clear accumulators                    61                2       122
-spread (two row updates a match)      6 x 256           2       3,072
-reciprocal (three dividers a row)     61 x 5 x 18       2       10,980
-sweeps (61 rows plus 9 of latency)    48 x 70           2       6,720
-residual pass                         2 x 256           1       512
-copy to solution memory               61                1       61
-Total                                                           21,467
-====================================  ================  ======  =======
+==================================  ===============  ======  ======
+Step                                Cycles per pass  Passes  Cycles
+==================================  ===============  ======  ======
+clear accumulators                  61               2       122
+spread (two row updates a match)    6 x 256          2       3,072
+reciprocal (three dividers a row)   61 x 5 x 18      2       10,980
+sweeps (61 rows plus 9 of latency)  48 x 70          2       6,720
+residual pass                       2 x 256          1       512
+copy to solution memory             61               1       61
+Total                                                        21,467
+==================================  ===============  ======  ======
 
 7. Warp
 =======
@@ -435,15 +435,15 @@ The macros stand upright, because their pins lie on one vertical edge in M4,
 and form one row along the strip. The regions from west to east are listed in
 the following table.
 
-===========  ======  ============================================================================
-Region       Width   Contents
-===========  ======  ============================================================================
-Control      40 um   register file, reset synchronizers, scan entry, west pins
-Solver       145 um  five grid SRAMs and two match SRAMs in four stacks, solver logic between them
-View A       156 um  three line-buffer pairs, each facing a logic channel, and the view A sampler
-Warp         60 um   displacement and address unit, blend and output FIFO, south output pins
-View B       156 um  three line-buffer pairs and the view B sampler, as view A
-===========  ======  ============================================================================
+=======  ======  =============================================================================
+Region   Width   Contents
+=======  ======  =============================================================================
+Control  40 um   register file, reset synchronizers, scan entry, west pins
+Solver   145 um  five grid SRAMs and two match SRAMs in four stacks, solver logic between them
+View A   156 um  three line-buffer pairs, each facing a logic channel, and the view A sampler
+Warp     60 um   displacement and address unit, blend and output FIFO, south output pins
+View B   156 um  three line-buffer pairs and the view B sampler, as view A
+=======  ======  =============================================================================
 
 The match pins lie on the north edge above the solver, the view A and view B
 pins above their line buffers, and the output pins on the south edge below the
@@ -462,27 +462,31 @@ flat level, so its own timing is its flat timing.
 The signals between the units are listed in the following table. All are
 core_clk signals unless named otherwise, and every pulse lasts one cycle.
 
-=======================================  ======================  ======================================================================
-Signal                                   From, to                Meaning
-=======================================  ======================  ======================================================================
-cfg_smooth[15:0], cfg_prior[15:0],       regs, solver            register values (cfg_clk flops, timed paths)
+=======================================  =====================  ====================================================================
+Signal                                   From, to               Meaning
+=======================================  =====================  ====================================================================
+cfg_smooth[15:0], cfg_prior[15:0],       regs, solver           register values (cfg_clk flops, timed paths)
 cfg_threshold[15:0]
-cfg_start                                regs, match_intake      CTRL.START, high for one cfg_clk cycle
-cfg_drop_clear                           regs, match_intake      DROP_COUNT write, high for one cfg_clk cycle
-running                                  match_intake, all       the block has been started
-seam_state_ready[1:0]                    match_intake, warp      seam is READY
-solve_request, solve_seam                match_intake, solver    a list has ended; solver takes requests in order
-solve_done, solve_done_seam              solver, match_intake    solution stored (pulse)
-band_start, band_skip, band_done,        warp, match_intake      band of band_seam started, expected band skipped, band sent (pulses)
+cfg_start                                regs, match_intake     CTRL.START, high for one cfg_clk cycle
+cfg_drop_clear                           regs, match_intake     DROP_COUNT write, high for one cfg_clk cycle
+running                                  match_intake, all      the block has been started
+seam_state_ready[1:0]                    match_intake, warp     seam is READY
+solve_request, solve_seam                match_intake, solver   a list has ended; solver takes requests in order
+solve_done, solve_done_seam              solver, match_intake   solution stored (pulse)
+band_start, band_skip, band_done,        warp, match_intake     band of band_seam started, expected band skipped, band sent (pulses)
 band_seam
-sol_read, sol_seam, sol_row[5:0]         warp, solver            read one vertex row of a seam's solution memory
-sol_rdata[239:0]                         solver, warp            the row, two cycles after sol_read
-ev_* (solve_done, band_done, match       units, event_stretch,   events for IRQ_STATUS; stretched to two core_clk cycles
+sol_read, sol_seam, sol_row[5:0]         warp, solver           read one vertex row of a seam's solution memory
+sol_rdata[239:0]                         solver, warp           the row, two cycles after sol_read
+ev_* (solve_done, band_done, match       units, event_stretch,  events for IRQ_STATUS; stretched to two core_clk cycles
 _dropped, protocol_error, band_skipped)  regs
-core_in_reset                            reset_sync, regs        core logic held in reset (STATUS and CORE_RESET)
-=======================================  ======================  ======================================================================
+core_in_reset                            reset_sync, regs       core logic held in reset (STATUS and CORE_RESET)
+=======================================  =====================  ====================================================================
 
-The match lists are inside mws_match_intake, which the solver reads through
-a port of its own. The solution memories are inside mws_solver. The solver
+The match lists are inside mws_match_intake, which the solver reads and marks
+through a port of its own (list_read, list_write, list_seam, list_index[7:0],
+list_wdata[63:0], and list_rdata[63:0] two cycles after list_read). A list
+word holds the match's tdata bits 52:0, and the solver sets bit 63 of an
+outlier in the residual pass, so the second spread skips it. list_count[8:0]
+gives the number of matches stored in the seam's last list. The solution memories are inside mws_solver. The solver
 touches a seam's solution memory only while that seam is SOLVING, and the warp
 only while it is WARPING, so sol_read needs no arbitration.
