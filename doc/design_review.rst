@@ -40,7 +40,8 @@ and DR-14 to DR-17 from a second reading of the same plan.
      - Serious
      - The queue writes whichever of its two oldest words falls in the
        macro that the read leaves free (plan, section 8).
-     - workload: assertion that both pixel tready stay high
+     - workload: assertion that both pixel tready stay high; edges: a pause
+       of view B in mid-band
    * - DR-3
      - Sizing to the 80,000-cell estimate could choose 3 lanes (655,360
        cycles a band) or an idle fifth lane.
@@ -53,8 +54,8 @@ and DR-14 to DR-17 from a second reading of the same plan.
      - Serious
      - K, Cx and Cy are 17-bit fields, 255 bits a row (plan, sections 6.3
        and 6.6).
-     - workload; edges (one cell of full-confidence matches, a vertex with
-       no weight)
+     - workload; edges (a vertex with no weight); sequence (256
+       full-confidence matches on one vertex)
    * - DR-5
      - Registered ready inputs lose or repeat a beat when ready changes.
      - Serious

@@ -177,6 +177,11 @@ def workload_case():
     return steps, {"planted": [planted0, planted1]}
 
 
+def match_group(random, count, columns, rows, dx, dy):
+    return [model.Match(random.between(*columns), random.between(*rows), dx, dy, 255)
+            for _ in range(count)]
+
+
 def edges_case():
     random = Random(0xED6E)
     seam0 = []
@@ -186,23 +191,30 @@ def edges_case():
     seam0.append(model.Match(300, 4095, -2048, 2047, 255))
 
     # full confidence near vertex (1, 10), both disparities at range ends
-    for _ in range(144):
-        seam0.append(model.Match(128 + random.between(0, 7), 640 + random.between(0, 3),
-                                 2047, -2048, 255))
+    seam0.extend(match_group(random, 64, (128, 135), (640, 643), 2047, -2048))
 
     # full confidence near vertex (3, 31), the opposite ends
-    for _ in range(48):
-        seam0.append(model.Match(256 + random.between(120, 127), 1920 + random.between(60, 63),
-                                 -2048, 2047, 255))
+    seam0.extend(match_group(random, 32, (376, 383), (1980, 1983), -2048, 2047))
 
-    # sparse matches above row 3072, so vertex rows 49 to 60 get no weight
+    # range ends on every side of the band, so that each view's taps leave the
+    # band to the left, right, top and bottom, beat 127 lane 0 included
+    seam0.extend(match_group(random, 16, (508, 511), (318, 322), 2047, 0))
+    seam0.extend(match_group(random, 16, (508, 511), (1150, 1154), -2048, 0))
+    seam0.extend(match_group(random, 16, (0, 3), (510, 514), -2048, 0))
+    seam0.extend(match_group(random, 16, (0, 3), (1406, 1410), 2047, 0))
+    seam0.extend(match_group(random, 16, (126, 130), (0, 3), 0, -2048))
+    seam0.extend(match_group(random, 16, (382, 386), (0, 3), 0, 2047))
+    seam0.extend(match_group(random, 16, (126, 130), (3836, 3839), 0, 2047))
+    seam0.extend(match_group(random, 16, (382, 386), (3836, 3839), 0, -2048))
+
+    # sparse matches above row 2496, so vertex rows 40 to 58 get no weight
     field = Field(256, 0, (1024, 384), -128, 256, (256, 128), (768, 256))
-    scattered, _ = field_matches(random, field, 64, 0, last_row=3071, confidence=(32, 255))
+    scattered, _ = field_matches(random, field, 32, 0, last_row=2495, confidence=(32, 255))
     seam0.extend(scattered)
 
     # 257th and 258th candidates, in the empty rows so a wrong store shows
-    seam0.append(model.Match(200, 3500, 2047, 2047, 255))
-    seam0.append(model.Match(400, 3700, -2048, -2048, 255))
+    seam0.append(model.Match(200, 3000, 2047, 2047, 255))
+    seam0.append(model.Match(400, 3200, -2048, -2048, 255))
 
     steps = [
         ("regs", 0x0010, 0x0000, 0x0200),
@@ -228,12 +240,19 @@ def sequence_case():
         for seam in range(2):
             field = SEQUENCE_FIELDS[seam].moved(96 * frame)
             lists[seam, frame], _ = field_matches(random, field, 200 + 20 * seam, 16)
+
+    # frame 1 seam 1: a full list on one vertex, so its weight reaches 256 x 255
+    # and its disparity sums come near the 24-bit limit
+    lists[1, 1] = [model.Match(256, 1920, 2047, -2048, 255)] * 256
     steps = [
         ("regs", 0x00C0, 0x0040, 0x0180),
         ("start",),
         ("list", 0, 0, beats(lists[0, 0], 0)),
+        ("comment", "START while running is ignored"),
+        ("start",),
         ("list", 1, 0, beats(lists[1, 0], 1)),
         ("wait", (0, 1)),
+        ("start",),
         ("band", 0, 0),
         ("skip", 1, 0),
         ("comment", "the seam 0 list of frame 1 is offered while band 0 of frame 0 is still warped"),
@@ -242,7 +261,7 @@ def sequence_case():
         ("list", 1, 1, beats(lists[1, 1], 1)),
         ("band", 1, 1),
     ]
-    return steps, {}
+    return steps, {"full_vertex": lists[1, 1]}
 
 
 CORE_RESET_FIELDS = (
@@ -436,6 +455,16 @@ def band_summary(band):
     return lines
 
 
+def edge_reach(band):
+    # strongest half displacement toward each band edge at the pixels that
+    # sit nearest it in their beat: x = 3 and 508, y = 3 and 3836
+    reach = {}
+    for view, half in (("A", band.half_a), ("B", band.half_b)):
+        reach[view] = (int(half[0][:, 3].min()), int(half[0][:, 508].max()),
+                       int(half[1][3, :].min()), int(half[1][3836, :].max()))
+    return reach
+
+
 def summary(name, stitcher, extra):
     print("%s:" % name)
     for index, record in enumerate(stitcher.solves):
@@ -461,6 +490,9 @@ def summary(name, stitcher, extra):
         print("  band seam %d frame %d:" % (band.seam, band.frame))
         for line in band_summary(band):
             print(line)
+        for view, (left, right, top, bottom) in edge_reach(band).items():
+            print("    view %s: min hx at x=3 %d, max hx at x=508 %d, min hy at y=3 %d, "
+                  "max hy at y=3836 %d" % (view, left, right, top, bottom))
     print("  skipped bands %d, protocol errors %d" % (stitcher.band_skipped, stitcher.protocol_errors))
 
 
@@ -469,14 +501,19 @@ def summary(name, stitcher, extra):
 # ---------------------------------------------------------------------------
 
 
-def check_case(name, stitcher):
+def check_case(name, stitcher, extra):
     solves = stitcher.solves
     if name == "edges":
         assert (solves[0].stored, solves[0].dropped) == (256, 4)
         assert solves[1].stored == 1 and not solves[1].result.solution.any()
         assert stitcher.drop_count == 4
+        for left, right, top, bottom in edge_reach(stitcher.bands[0]).values():
+            assert max(left, top) <= -193 and min(right, bottom) >= 193
     if name == "sequence":
         assert stitcher.band_skipped == 1
+        weight, disparity = model.spread(extra["full_vertex"], [True] * 256)
+        assert weight[30, 2] == 256 * 255 and weight.sum() == 256 * 255
+        assert disparity[0, 30, 2] == 256 * 32624 and disparity[1, 30, 2] == -256 * 32640
         assert np.array_equal(solves[2].result.prior, solves[0].result.solution)
         assert np.array_equal(solves[3].result.prior, solves[1].result.solution)
     if name == "core_reset":
@@ -493,7 +530,7 @@ def main(names):
     for name in names or CASE_BUILDERS:
         steps, extra = CASE_BUILDERS[name]()
         stitcher, lines, match_beats = run_case(steps)
-        check_case(name, stitcher)
+        check_case(name, stitcher, extra)
         write_case(name, stitcher, lines, match_beats)
         summary(name, stitcher, extra)
 

@@ -423,6 +423,10 @@ module mws_tb;
   int pixel_accepted [2]  = '{0, 0};
   int pixel_stall_run [2] = '{0, 0};
   int pixel_strict_errors = 0;
+  int pixel_pause_view    = -1;
+  int pixel_pause_seam    = 0;
+  int pixel_pause_row     = 0;
+  int pixel_pause_cycles  = 0;
 
   initial begin
     for (int v = 0; v < 2; v++) begin
@@ -507,6 +511,11 @@ module mws_tb;
       for (int beat = 0; beat < BEATS_PER_ROW; beat++) begin
         if (pixel_stop[view])
           return;
+        if (view == pixel_pause_view && seam == pixel_pause_seam && row == pixel_pause_row
+            && beat == 0) begin
+          pix_valid[view] = 1'b0;
+          wait_cycles(pixel_pause_cycles);
+        end
         data = pixel_beat(frame, seam, view, row, beat);
         last = beat == BEATS_PER_ROW - 1;
         user = {seam[0], (row == 0 && beat == 0)};
@@ -544,15 +553,16 @@ module mws_tb;
   // Match input
   // ===========================================================================
 
-  int match_rate          = RATE_FULL;
-  int match_next          = 0;
-  int match_stall_run     = 0;
-  int match_accept_cycle  = 0;
-  int list_end_cycle [2]  = '{0, 0};
-  int list_stored [2]     = '{0, 0};
-  int list_dropped        = 0;
-  bit match_busy          = 1'b0;
-  bit match_faults        = 1'b0;
+  int match_rate           = RATE_FULL;
+  int match_next           = 0;
+  int match_stall_run      = 0;
+  int match_accept_cycle   = 0;
+  int list_start_cycle [2] = '{0, 0};
+  int list_end_cycle [2]   = '{0, 0};
+  int list_stored [2]      = '{0, 0};
+  int list_dropped         = 0;
+  bit match_busy           = 1'b0;
+  bit match_faults         = 1'b0;
 
   task automatic offer_match_beat(input logic [63:0] data, input logic last, input logic user);
     bit accepted;
@@ -578,8 +588,10 @@ module mws_tb;
   task automatic send_list(input int seam);
     logic [67:0] entry;
     int          stored;
+    int          sent;
     match_busy = 1'b1;
     stored     = 0;
+    sent       = 0;
     do begin
       if (match_next >= match_beats) begin
         fail("matches.hex ends inside a list");
@@ -596,6 +608,8 @@ module mws_tb;
         offer_match_beat({11'h5A5, entry[52:0]}, entry[65], ~entry[64]);
       else
         offer_match_beat(entry[63:0], entry[65], entry[64]);
+      if (sent++ == 0)
+        list_start_cycle[seam] = match_accept_cycle;
       if (entry[65])
         list_end_cycle[seam] = match_accept_cycle;
     end while (!entry[65]);
@@ -1044,6 +1058,58 @@ module mws_tb;
   endtask
 
   // ===========================================================================
+  // Reset bypass in scan mode
+  // ===========================================================================
+
+  task automatic expect_readies(input string when, input logic cfg_side, input logic core_side);
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} !== {3{cfg_side}})
+      fail($sformatf("scan mode, %s: awready %b wready %b arready %b, expected %b", when,
+                     s_axil_awready, s_axil_wready, s_axil_arready, cfg_side));
+    if ({s_match_tready, s_pix_a_tready, s_pix_b_tready} !== {3{core_side}})
+      fail($sformatf("scan mode, %s: match, view A and view B tready %b %b %b, expected %b", when,
+                     s_match_tready, s_pix_a_tready, s_pix_b_tready, core_side));
+  endtask
+
+  // With scan_mode high each synchronizer passes its reset straight through,
+  // so the readies of a domain follow its reset at the first edge of its clock
+  task automatic check_scan_reset();
+    scan_mode = 1'b1;
+    axil_write(REG_SMOOTH, 32'h1234);
+    start_block();
+
+    // cfg_rst_n half a core_clk cycle before a cfg_clk edge
+    cfg_step();
+    @(negedge core_clk);
+    expect_readies("before cfg_rst_n falls", 1'b1, 1'b1);
+    cfg_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      cfg_step();
+      expect_readies($sformatf("cfg_clk edge %0d after cfg_rst_n falls", edge_count), 1'b0, 1'b1);
+    end
+    @(negedge core_clk);
+    cfg_rst_n = 1'b1;
+    cfg_step();
+    expect_readies("first cfg_clk edge after cfg_rst_n rises", 1'b1, 1'b1);
+    wait_cycles(16);
+    expect_register("SMOOTH after cfg_rst_n in scan mode", REG_SMOOTH, 32'h0100);
+    expect_register("STATUS after cfg_rst_n in scan mode", REG_STATUS, STATUS_RUNNING);
+
+    // core_rst_n half a cycle before a core_clk edge
+    wait_cycles(4);
+    core_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      @(negedge core_clk);
+      expect_readies($sformatf("core_clk edge %0d after core_rst_n falls", edge_count), 1'b1, 1'b0);
+    end
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    expect_readies("first core_clk edge after core_rst_n rises", 1'b1, 1'b1);
+    expect_register("STATUS after core_rst_n in scan mode", REG_STATUS, 32'h0);
+    expect_register("IRQ_STATUS after core_rst_n in scan mode", REG_IRQ_STATUS, IRQ_CORE_RESET);
+    scan_mode = 1'b0;
+  endtask
+
+  // ===========================================================================
   // Register access rules
   // ===========================================================================
 
@@ -1185,6 +1251,8 @@ module mws_tb;
   task automatic run_idle();
     load_case("workload");
     band_seam[0] = 0;
+    power_up();
+    check_scan_reset();
     power_up();
     check_reset_values();
     check_core_reset_values();
@@ -1491,6 +1559,14 @@ module mws_tb;
     axil_write(REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
     expect_register("IRQ_STATUS after clearing PROTOCOL_ERROR", REG_IRQ_STATUS, 32'h0);
 
+    // View B pauses at the start of band 0 row 10. Once the warp has caught
+    // up, its write queue meets the reads at another phase, where it must at
+    // times write a row's first word ahead of the last word of the row before.
+    pixel_pause_view   = 1;
+    pixel_pause_seam   = 0;
+    pixel_pause_row    = 10;
+    pixel_pause_cycles = 16;
+
     // Band 1 carries pixel protocol errors
     second_band_faults = 1'b1;
     start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
@@ -1523,9 +1599,22 @@ module mws_tb;
   // Skipped band and a band ahead of its solve
   // ===========================================================================
 
+  // The next seam 0 list waits on tready until the seam 0 band has been warped
+  bit match_hold_watch = 1'b0;
+
+  always @(negedge core_clk)
+    if (match_hold_watch) begin
+      if (out_row >= ROWS_PER_BAND)
+        match_hold_watch <= 1'b0;
+      else if (s_match_tready !== 1'b0)
+        fail($sformatf("s_match_tready high at output row %0d, before the seam 0 band has been warped",
+                       out_row));
+    end
+
   task automatic run_sequence();
     int          solve_cycles;
     int          early_beats;
+    int          hold_cycles;
     logic [31:0] data;
     load_case("sequence");
     band_seam[0] = 0;
@@ -1536,8 +1625,10 @@ module mws_tb;
     axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
     start_block();
 
-    // Both seams solved before the seam 0 band
+    // Both seams solved before the seam 0 band. A START between the lists
+    // must not send the seam 1 list back to seam 0.
     send_list(0);
+    axil_write(REG_CTRL, 32'h1);
     send_list(1);
     wait_solve(0, 0, solve_cycles);
     wait_solve(1, 1, solve_cycles);
@@ -1551,19 +1642,21 @@ module mws_tb;
 
     // Band 1 of frame 0 is left out. Band 0 of frame 1 follows band 0 of
     // frame 0 at once, and its list is offered while band 0 is warped.
+    match_hold_watch = 1'b1;
     start_bands(0, 0, ROWS_PER_BAND, 1, 0, ROWS_PER_BAND);
     fork
       send_list(0);
     join_none
-    wait_rows(16);
-    if (match_stall_run < 256)
-      fail("the frame 1 list was taken while the seam 0 band was warped");
 
     // Rows 0 to 6 of the waiting band fit in the ring behind the last rows
     // of band 0, plus the write queue
     wait_rows(ROWS_PER_BAND);
     while (match_busy)
       @(negedge core_clk);
+    hold_cycles = list_start_cycle[0] - band_last_cycle[0];
+    $display("frame 1 seam 0 list taken %0d cycles after the last beat of band 0", hold_cycles);
+    if (hold_cycles <= 0 || hold_cycles > 64)
+      fail($sformatf("frame 1 seam 0 list taken %0d cycles after band 0 ended", hold_cycles));
     wait_cycles(2000);
     early_beats = pixel_accepted[0] - BAND_BEATS;
     $display("band 0 of frame 1: %0d beats taken while its solve runs", early_beats);
