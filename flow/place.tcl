@@ -71,6 +71,14 @@ foreach port {scan_en scan_mode} {
 global_placement -timing_driven -routability_driven -density 0.65
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Stitched on the first global placement, so that the repairs below buffer
+# the scan nets and legalize the lockup latches and port buffers
+source flow/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 

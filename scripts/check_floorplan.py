@@ -24,6 +24,10 @@ KEEPOUT_UM            = 2.0
 TOP_LAYER             = "M7"
 SCAN_CHAINS           = 16
 CHAIN_SPREAD          = 0.10
+# Nets searched from a flop's output for the next scan input. Repair buffers
+# the long scan wires with inverter pairs inside the functional fanout tree,
+# which took more than 16 nets on the placed block.
+BUFFER_NETS           = 512
 
 MACROS = {
     "fakeram_256x128": 12,
@@ -553,7 +557,7 @@ def check_chains(layout, library, report):
                     stops.append(("flop", owner))
                 elif master.startswith(("DLL", "DHL")) and pin == "D":
                     stops.append(("latch", owner))
-                elif is_buffer(owner) and len(seen) < 16:
+                elif is_buffer(owner) and len(seen) < BUFFER_NETS:
                     frontier.append(output_net(owner))
         return stops
 

@@ -31,7 +31,9 @@ source [file join [file dirname [info script]] mws_top_ports.tcl]
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# Both clocks run alike in shift, so the chains are timed against core_clk.
+# Every chain starts and ends on a core_clk flop, so the ports are timed
+# against core_clk. The one chain that visits cfg_clk does so between lockup
+# latches.
 set_input_delay  {*}$core_reference -max 1000 [get_ports scan_in*]
 set_input_delay  {*}$core_reference -min 0    [get_ports scan_in*]
 set_output_delay {*}$core_reference -max 1000 [get_ports scan_out*]

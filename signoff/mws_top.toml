@@ -70,6 +70,12 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Scan
 # ---------------------------------------------------------------------------
 
+# Chain 0 passes from core_clk to cfg_clk and back
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains; each is open while the clock of the flop before it is low, so the flop after it, on the other clock, takes the bit half a cycle later"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
