@@ -50,6 +50,15 @@ check bad_floorplan make check-floorplan-bad
 check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
                    --out "$CI_DIR/early" -j "$JOBS"
 check equiv      make equiv
+check scan       make scan-sim
+check bad_scan   make scan-sim-broken
+
+# ---------------------------------------------------------------------------
+# Own checks of the targets that the sign-off command does not measure
+# ---------------------------------------------------------------------------
+
+check own        make own-checks
+check bad_own    make own-checks-bad
 
 # ---------------------------------------------------------------------------
 # Result
