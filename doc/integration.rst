@@ -23,17 +23,17 @@ The hand-off views are built by the Makefile from a clean checkout. They are
 listed in the following table. Figures that rest on the SRAMs' typical-only
 timing models are estimates.
 
-=============  ==============================================  ==========================================
-View           File                                            Note
-=============  ==============================================  ==========================================
-GDS            ``build/flow/final/mws_top.gds``                SRAMs as black boxes (LEF abstracts only)
-LEF            ``build/flow/final/mws_top.lef``                abstract with M1 to M7 obstructions
-Netlist        ``build/flow/final/mws_top.v``                  scan stitched, without fill and taps
-SPEF           ``build/flow/final/mws_top.spef``               extracted at the nominal RC
-Liberty        ``build/flow/final/mws_top_{ss,tt,ff}.lib``     one timing view per corner, each written
-                                                               in a session of its own
-SDC            ``sdc/mws_top_func.sdc``, ``sdc/mws_top_shift.sdc``  by mode
-=============  ==============================================  ==========================================
+=======  ===================================================  =========================================
+View     File                                                 Note
+=======  ===================================================  =========================================
+GDS      ``build/flow/final/mws_top.gds``                     SRAMs as black boxes (LEF abstracts only)
+LEF      ``build/flow/final/mws_top.lef``                     abstract with M1 to M7 obstructions
+Netlist  ``build/flow/final/mws_top.v``                       scan stitched, without fill and taps
+SPEF     ``build/flow/final/mws_top.spef``                    extracted at the nominal RC
+Liberty  ``build/flow/final/mws_top_{ss,tt,ff}.lib``          one timing view per corner, each written
+                                                              in a session of its own
+SDC      ``sdc/mws_top_func.sdc``, ``sdc/mws_top_shift.sdc``  by mode
+=======  ===================================================  =========================================
 
 3. Clocks and Resets
 ====================
