@@ -16,3 +16,15 @@ LAYOUT_CMD      = laypnr -no_init -no_splash -threads $(THREADS) -exit
 LAYOUT_SETTINGS = tools/layout_settings.tcl
 
 export LAYOUT_SETTINGS
+
+# Options of the layout tool's own tree builder: a bound on skew, and
+# buffers alone, so that every leaf keeps the polarity of its root
+CTS_TOOL_OPTIONS = -max_skew 25 -no_inverters
+
+export CTS_TOOL_OPTIONS
+
+# With a time limit, the layout tool's router spends the time on new starts
+# where its count of violations falls slowly, instead of giving up
+DETAILED_ROUTE_TOOL_OPTIONS = -droute_time_limit 1500
+
+export DETAILED_ROUTE_TOOL_OPTIONS
