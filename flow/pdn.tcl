@@ -57,6 +57,10 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# An open or unfed supply stops the stage here
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------

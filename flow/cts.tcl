@@ -1,0 +1,238 @@
+# ===========================================================================
+# cts.tcl  clock trees and timing repair of mws_top
+# ===========================================================================
+
+set platform   $::env(PLATFORM_DIR)
+set flow_dir   $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+
+read_db $flow_dir/place.odb
+source flow/corners.tcl
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+source $::env(LAYOUT_SETTINGS)
+
+# As in placement. The HB delay cells are freed for hold repair in front
+# of the SRAM inputs, which need 50 ps of hold at every corner.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* *_ASAP7_75t_SL}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, which
+# clocks them well before their registers. Their clock pins are taken off
+# before the tree and hung on its register level after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Both clocks enter on the west edge and run the length of the strip. The
+# estimate for clock wires is taken from M5 (19 ohm/um), where the
+# platform's default of 51 ohm/um would overbuild the trunk.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -root_buf BUFx24_ASAP7_75t_L \
+  -distance_between_buffers 100 \
+  {*}$::env(CTS_TOOL_OPTIONS)
+
+# The nets below a clock net that drive registers, through the tree's
+# buffers but not through clock gates
+proc tree_leaves {net} {
+  set leaves {}
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master_name]} {
+      incr sinks
+      continue
+    }
+    if {![string match BUF* $master_name]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend leaves {*}[tree_leaves [$output getNet]]
+      }
+    }
+  }
+  if {$sinks > 0} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
+# the net that feeds the nearest register leaf of its clock, so it sits at
+# the registers' level of the tree. A register leaf that took SRAM pins as
+# well would slow down under their load.
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set hung 0
+foreach {inst net} $sram_clocks {
+  set pin [$inst findITerm clk]
+  set box [$pin getBBox]
+  set feed $net
+  set best_dist 1e12
+  foreach leaf [tree_leaves $net] {
+    set output [$leaf getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set driver [$output getInst]
+    lassign [$driver getLocation] x y
+    set dist [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$dist < $best_dist} {
+      set best_dist $dist
+      set feed [[$driver findITerm A] getNet]
+    }
+  }
+
+  # The buffer stands just off the macro's pin edge
+  set x [$box xMin]
+  if {[$inst getOrient] eq "MY"} {
+    incr x [expr {$dbu * 1}]
+  } else {
+    incr x [expr {-$dbu * 3}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$hung]
+  set clock_net [odb::dbNet_create $block sram_clock_net_$hung]
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  incr hung
+}
+puts "SRAM clock pins on leaf buffers of their own: $hung"
+
+global_connect
+
+# ---------------------------------------------------------------------------
+# Balance of the two trees
+# ---------------------------------------------------------------------------
+
+# The tree of cfg_clk spans only the control region and comes out about
+# 400 ps ahead of core_clk, whose tree spans the strip. Every path between
+# the two is timed, so cfg_clk is delayed at its root by a chain of the
+# tree's own buffers until both reach their registers together at SS.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc delay_cfg_clk {count} {
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -net [get_nets cfg_clk] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name cfg_clk_delay -net_name cfg_clk_delay
+  }
+  estimate_parasitics -placement
+  return [mean_clock_arrival cfg_clk slow]
+}
+
+# Most of the chain goes in at once from the first buffer's delay, and the
+# rest one at a time, because the later stages come out a little slower
+set core_mean [mean_clock_arrival core_clk slow]
+set cfg_mean  [mean_clock_arrival cfg_clk slow]
+set delayed   [delay_cfg_clk 1]
+set stage     [expr {$delayed - $cfg_mean}]
+set count     [expr {int(0.8 * ($core_mean - $delayed) / $stage)}]
+set cfg_mean  [delay_cfg_clk $count]
+incr count
+while {$cfg_mean < $core_mean - 0.6 * $stage} {
+  set cfg_mean [delay_cfg_clk 1]
+  incr count
+}
+puts [format "Tree balance: core_clk %.1f ps, cfg_clk %.1f ps at SS after %d delay buffers" \
+  $core_mean $cfg_mean $count]
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the mean register arrival once the tree exists,
+# so the constraints are read again before any repair
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.txt
+
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+check_placement
+
+# Hold buffers and resized cells move the wires, so setup is checked and
+# repaired once more on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5
+repair_design
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+check_placement
+
+global_connect
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 >  $report_dir/cts_slack.txt
+report_tns -max -digits 1         >> $report_dir/cts_slack.txt
+report_worst_slack -min -digits 1 >> $report_dir/cts_slack.txt
+report_tns -min -digits 1         >> $report_dir/cts_slack.txt
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 > $report_dir/cts_hold_$corner.txt
+}
+report_design_area > $report_dir/cts_area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_drv.txt
+
+# Skew of each tree, the spread of both, and the paths between them
+report_clock_skew -setup -digits 1 >  $report_dir/cts_skew.txt
+report_clock_skew -hold -digits 1  >> $report_dir/cts_skew.txt
+report_clock_latency -digits 1     >  $report_dir/cts_latency.txt
+set channel [open $report_dir/cts_mean_arrival.txt w]
+puts $channel [format "%-8s %-8s %10s" clock corner mean_ps]
+foreach clock {core_clk cfg_clk} {
+  foreach corner {slow fast} {
+    puts $channel [format "%-8s %-8s %10.1f" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+close $channel
+foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
+  report_checks -path_delay min_max -from [get_clocks $from] -to [get_clocks $to] \
+    -group_path_count 3 -digits 1 > $report_dir/cts_${from}_to_${to}.txt
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+write_db  $flow_dir/cts.odb
+write_def $flow_dir/cts.def
