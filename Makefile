@@ -29,7 +29,7 @@ export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
 include tools/tools.mk
 
 # Stage and check rules kept beside their scripts
--include tools/equiv.mk tools/sim.mk flow/backend.mk flow/scan.mk scripts/checks.mk
+-include tools/equiv.mk tools/sim.mk flow/backend.mk flow/views.mk flow/scan.mk scripts/checks.mk
 
 LOG_DIR      := $(FLOW_DIR)/logs
 
@@ -88,3 +88,27 @@ check-floorplan-bad:
 	! python3 scripts/check_floorplan.py tests/cases/floorplan_bad/mws_top_bad.def \
 	    --flow tests/cases/floorplan_bad --pending /dev/null > $(FLOW_DIR)/floorplan_bad.log
 	test "$$(grep -c '^FAIL' $(FLOW_DIR)/floorplan_bad.log)" -eq 7
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+SIGNOFF_JOBS ?= $(THREADS)
+
+SIGNOFF_CHECKS := signoff-run own-checks scan-sim check-reset-x-netlist equiv signoff-floorplan
+
+.PHONY: signoff signoff-run signoff-floorplan
+
+# Every stage is brought up to date to the GDS and the views first, so that
+# the checks read the final layout. They then run with -k, so that one
+# failure hides none of the others and any failure fails the target.
+signoff:
+	$(MAKE) final views
+	$(MAKE) -k EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v $(SIGNOFF_CHECKS)
+
+# The configuration reads its layout files from the flow folder of this build
+signoff-run:
+	signoff run signoff/$(DESIGN_TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS)
+
+signoff-floorplan:
+	python3 scripts/check_floorplan.py $(FINAL_DIR)/$(DESIGN_TOP).def

@@ -19,21 +19,37 @@ VSS).
 2. Views
 ========
 
-The hand-off views are built by the Makefile from a clean checkout. They are
-listed in the following table. Figures that rest on the SRAMs' typical-only
-timing models are estimates.
+The hand-off views are built from a clean checkout by ``make final views``.
+They are listed in the following table.
 
-=======  ===================================================  =========================================
+=======  ===================================================  ==============================================
 View     File                                                 Note
-=======  ===================================================  =========================================
+=======  ===================================================  ==============================================
 GDS      ``build/flow/final/mws_top.gds``                     SRAMs as black boxes (LEF abstracts only)
-LEF      ``build/flow/final/mws_top.lef``                     abstract with M1 to M7 obstructions
+LEF      ``build/flow/final/mws_top.lef``                     abstract, M1 to M7 obstructed over the die
 Netlist  ``build/flow/final/mws_top.v``                       scan stitched, without fill and taps
 SPEF     ``build/flow/final/mws_top.spef``                    extracted at the nominal RC
-Liberty  ``build/flow/final/mws_top_{ss,tt,ff}.lib``          one timing view per corner, each written
-                                                              in a session of its own
+Liberty  ``build/flow/final/mws_top_{ss,tt,ff}.lib``          mode ``func``, one corner each
 SDC      ``sdc/mws_top_func.sdc``, ``sdc/mws_top_shift.sdc``  by mode
-=======  ===================================================  =========================================
+=======  ===================================================  ==============================================
+
+The Liberty views are written from the routed database and its SPEF. Their
+corners are listed in the following table.
+
+==================  =====================  ======  ===========  ==========
+File                Standard-cell library  Supply  Temperature  SRAM view
+==================  =====================  ======  ===========  ==========
+``mws_top_ss.lib``  SS                     0.63 V  100 C        typical
+``mws_top_tt.lib``  TT                     0.70 V  25 C         typical
+``mws_top_ff.lib``  FF                     0.77 V  0 C          typical
+==================  =====================  ======  ===========  ==========
+
+Each view is written in a session with only its own corner loaded, because
+with several corners loaded the fast view takes the slow clock-to-output.
+The constraints of mode ``func`` are read without their input driving cell,
+so that the chip's own drivers are not counted twice. The SRAMs have a
+typical timing view only, which stands in at all three corners, so every arc
+through an SRAM and every figure that rests on one is an estimate.
 
 3. Clocks and Resets
 ====================

@@ -9,10 +9,14 @@ patience = 2
 # cfg_clk is core_clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# The flow's build folder; a run on another build passes -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mws_top.v"
-def   = "build/flow/final/mws_top.def"
-gds   = "build/flow/final/mws_top.gds"
+synth = "$flow/synth/mws_top.v"
+def   = "$flow/final/mws_top.def"
+gds   = "$flow/final/mws_top.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
