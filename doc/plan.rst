@@ -45,19 +45,19 @@ The block is divided into the units listed in the following table. Each is
 one module in its own file. The sizes are the plan's estimates in placed
 cells.
 
-===================  ========  ====================================================================  ===========
-Unit                 Clock     Function                                                              Cells
-===================  ========  ====================================================================  ===========
-mws_regs             cfg_clk   AXI4-Lite slave, registers, interrupt                                 3,000
-mws_event_stretch    core_clk  holds each core event for two cycles for the cfg_clk side             50
-mws_match_intake     core_clk  match port, match lists, seam sequencing, run control                 1,000
-mws_solver           core_clk  spread, reciprocal, 48 Jacobi sweeps, outlier pass, re-solve, copy    28,000
-mws_line_buffer (2)  core_clk  pixel port, write queue, six SRAMs, three row fetch windows           5,000 each
+===================  ========  ===============================================================================  ==========
+Unit                 Clock     Function                                                                         Cells
+===================  ========  ===============================================================================  ==========
+mws_regs             cfg_clk   AXI4-Lite slave, registers, interrupt                                            3,000
+mws_event_stretch    core_clk  holds each core event for two cycles for the cfg_clk side                        50
+mws_match_intake     core_clk  match port, match lists, seam sequencing, run control                            1,000
+mws_solver           core_clk  spread, reciprocal, 48 Jacobi sweeps, outlier pass, re-solve, copy               28,000
+mws_line_buffer (2)  core_clk  pixel port, write queue, six SRAMs, three fetch windows and filters 20,000 each
 mws_warp_addr        core_clk  band control, lane displacements, sample positions, fetch plan 6,000
-mws_sampler (2)      core_clk  bilinear resampling of four lanes of one view                         10,000 each
-mws_blend            core_clk  feather blend, output register and FIFO                               4,000
+mws_sampler (2)      core_clk  vertical step of the resampling of four lanes of one view                        6,000 each
+mws_blend            core_clk  feather blend, output register and FIFO                                          4,000
 mws_top              both      instances and wiring only
-===================  ========  ====================================================================  ===========
+===================  ========  ===============================================================================  ==========
 
 SRAMs, clock gates and reset synchronizers sit behind the wrappers
 ``mws_sram_256x128``, ``mws_sram_64x256``, ``mws_sram_256x64``,
@@ -448,9 +448,14 @@ View B   156 um  three line-buffer pairs and the view B sampler, as view A
 The match pins lie on the north edge above the solver, the view A and view B
 pins above their line buffers, and the output pins on the south edge below the
 warp. Each pair's read data is registered in its channel, because the 218 ps
-access leaves no time to cross the strip in the same cycle. Each sampler sits
-beside the windows it reads, so only four 30-bit samples a view travel to the
-warp region. The clock enters on the west edge and runs 500 um along the
+access leaves no time to cross the strip in the same cycle. The SRAMs block M1
+to M4 over three quarters of the strip's height, so a bus along the strip
+crosses them on M6 alone. Each pair therefore filters its own row in its
+channel, choosing each lane's two taps and forming (64 - ax) P0 + ax P1, and
+sends 192 bits to the sampler instead of its 360-bit window. The sampler only
+chooses and combines the top and bottom rows, so only four 30-bit samples a
+view travel to the warp region. The solution rows reach the warp one vertex a
+cycle over a 48-bit bus for the same reason (runs/route_global.rst). The clock enters on the west edge and runs 500 um along the
 strip, so the tree is a trunk along the strip with the port registers balanced
 to the mean arrival. Signals and the block's power grid use M1 to M7, the
 supply pins are M7 straps, and M8 and M9 are left to the chip. The block is one
@@ -476,11 +481,22 @@ solve_done, solve_done_seam              solver, match_intake   solution stored 
 band_start, band_skip, band_done,        warp, match_intake     band of band_seam started, expected band skipped, band sent (pulses)
 band_seam
 sol_read, sol_seam, sol_row[5:0]         warp, solver           read one vertex row of a seam's solution memory
-sol_rdata[239:0]                         solver, warp           the row, two cycles after sol_read
+sol_rdata[47:0]                          solver, warp           vertex i of the row, 2 + i cycles after sol_read (i = 0 to 4)
+sample_valid, sample_position_a/b[67:0]  warp, line_buffer,     lane k in bits 17k+16 to 17k: offset (2:0), ax (8:3), ay (14:9) and
+                                         sampler                pair of the top row (16:15)
+filtered_row_a/b[575:0]                  line_buffer, sampler   (64 - ax) P0 + ax P1 of pair p for lane k and channel c (16 bits at
+                                                                192p+48k+16c), four cycles after sample_valid
 ev_* (solve_done, band_done, match       units, event_stretch,  events for IRQ_STATUS; stretched to two core_clk cycles
 _dropped, protocol_error, band_skipped)  regs
 core_in_reset                            reset_sync, regs       core logic held in reset (STATUS and CORE_RESET)
 =======================================  =====================  ====================================================================
+
+The warp reads a solution row at most once every five cycles, because the
+solver sends a row one vertex a cycle from a register of its own. Each pair of
+a line buffer filters its own row horizontally in an ``mws_row_filter`` beside
+its window, and the sampler only chooses the top and bottom rows of each lane
+and interpolates between them. A sum of weight zero is never read, so a tap or
+row that was not fetched has no effect.
 
 The match lists are inside mws_match_intake, which the solver reads and marks
 through a port of its own (list_read, list_write, list_seam, list_index[7:0],

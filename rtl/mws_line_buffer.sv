@@ -31,8 +31,12 @@ module mws_line_buffer (
   input  logic [2:0]    fetch_enable,     // read in pair p
   input  logic [5:0]    fetch_quad,       // pair p: row slot div 3
 
-  // Windows, pair p word j (b-1, b, b+1) at 360p+120j
-  output logic [1079:0] window
+  // Sample positions, lane k at 17k: offset 2:0, ax 8:3
+  input  logic          sample_valid,
+  input  logic [67:0]   sample_position,
+
+  // Horizontal sums, pair p lane k channel c at 192p+48k+16c
+  output logic [575:0]  filtered_row
 );
 
   localparam int          QUEUE_SLOTS = 7;
@@ -76,10 +80,12 @@ module mws_line_buffer (
   logic       write_valid;
   logic       fetch_row_start;
   logic       row_ready_next;
+  logic [2:0] filter_valid;
 
   assign unit_enable = rst | port_valid | (queue_used != 3'd0) | write_valid
                      | fetch_step | req_step | read_step | fetch_row_start
-                     | protocol_error | (row_ready ^ row_ready_next);
+                     | protocol_error | (row_ready ^ row_ready_next)
+                     | sample_valid | (|filter_valid);
 
   mws_clock_gate u_gate_unit (
     .clk         (core_clk),
@@ -451,6 +457,53 @@ module mws_line_buffer (
     .gated_clk   (window_clk)
   );
 
+  // ==========================================================================
+  // Row filters
+  // ==========================================================================
+
+  // Positions wait two cycles here and one in each row filter, so that they
+  // meet the window that holds the fetch issued with them.
+  logic [35:0] filter_position [2];
+  logic [35:0] lane_fields;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_field
+    assign lane_fields[9*lane +: 9] = sample_position[17*lane +: 9];
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      filter_valid <= 3'd0;
+    end else begin
+      filter_valid <= {filter_valid[1:0], sample_valid};
+    end
+  end
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_delay
+    logic stage_clk;
+    logic stage_enable;
+
+    if (stage == 0) begin : g_first
+      assign stage_enable = sample_valid;
+
+      always_ff @(posedge stage_clk) begin
+        filter_position[stage] <= lane_fields;
+      end
+    end else begin : g_later
+      assign stage_enable = filter_valid[stage - 1];
+
+      always_ff @(posedge stage_clk) begin
+        filter_position[stage] <= filter_position[stage - 1];
+      end
+    end
+
+    mws_clock_gate u_gate_delay (
+      .clk         (unit_clk),
+      .enable      (stage_enable),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+  end
+
   for (genvar pair = 0; pair < 3; pair++) begin : g_window
     logic [119:0] word_newest;
     logic [119:0] word_middle;
@@ -475,7 +528,17 @@ module mws_line_buffer (
       word_oldest <= word_middle;
     end
 
-    assign window[360*pair +: 360] = {word_newest, word_middle, word_oldest};
+    // Each pair filters its own row beside its window, so only the sums
+    // travel to the sampler.
+    mws_row_filter u_row_filter (
+      .clk            (unit_clk),
+      .scan_en        (scan_en),
+      .position_valid (filter_valid[1]),
+      .position       (filter_position[1]),
+      .select_valid   (filter_valid[2]),
+      .window         ({word_newest, word_middle, word_oldest}),
+      .row            (filtered_row[192*pair +: 192])
+    );
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// mws_sampler.sv    Bilinear resampling of four lanes of one view
+// mws_sampler.sv    Vertical interpolation of four lanes of one view
 // ============================================================================
 
 module mws_sampler (
@@ -8,8 +8,8 @@ module mws_sampler (
   input  logic          rst,
   input  logic          scan_en,
 
-  // Windows, pair p word j (b-1, b, b+1) at 360p+120j
-  input  logic [1079:0] window,
+  // Horizontal sums, pair p lane k channel c at 192p+48k+16c
+  input  logic [575:0]  filtered_row,
 
   // Lane k at 17k: offset 2:0, ax 8:3, ay 14:9, top-row pair 16:15
   input  logic          sample_valid,
@@ -25,14 +25,12 @@ module mws_sampler (
   // Unit clock
   // ==========================================================================
 
-  logic [2:0] position_valid;
-  logic       tap_valid;
+  logic [3:0] position_valid;
   logic       row_valid;
   logic       unit_enable;
   logic       unit_clk;
 
-  assign unit_enable = rst | sample_valid | (|position_valid) | tap_valid
-                     | row_valid | pixel_valid;
+  assign unit_enable = rst | sample_valid | (|position_valid) | row_valid | pixel_valid;
 
   mws_clock_gate u_gate_unit (
     .clk         (core_clk),
@@ -43,14 +41,12 @@ module mws_sampler (
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      position_valid <= 3'd0;
-      tap_valid      <= 1'b0;
+      position_valid <= 4'd0;
       row_valid      <= 1'b0;
       pixel_valid    <= 1'b0;
     end else begin
-      position_valid <= {position_valid[1:0], sample_valid};
-      tap_valid      <= position_valid[2];
-      row_valid      <= tap_valid;
+      position_valid <= {position_valid[2:0], sample_valid};
+      row_valid      <= position_valid[3];
       pixel_valid    <= row_valid;
     end
   end
@@ -59,11 +55,16 @@ module mws_sampler (
   // Position delay
   // ==========================================================================
 
-  // Positions wait three cycles so that they meet the window that holds
-  // the fetch issued with them.
-  logic [67:0] position [3];
+  // ay and the top-row pair wait four cycles, so that they meet the sums
+  // that the row filters form from the fetch issued with them.
+  logic [31:0] position [4];
+  logic [31:0] lane_fields;
 
-  for (genvar stage = 0; stage < 3; stage++) begin : g_delay
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_field
+    assign lane_fields[8*lane +: 8] = sample_position[17*lane + 9 +: 8];
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_delay
     logic stage_clk;
     logic stage_enable;
 
@@ -71,7 +72,7 @@ module mws_sampler (
       assign stage_enable = sample_valid;
 
       always_ff @(posedge stage_clk) begin
-        position[stage] <= sample_position;
+        position[stage] <= lane_fields;
       end
     end else begin : g_later
       assign stage_enable = position_valid[stage - 1];
@@ -90,156 +91,63 @@ module mws_sampler (
   end
 
   // ==========================================================================
-  // Tap selection
+  // Row selection
   // ==========================================================================
 
-  // Lane k reads window columns k+offset and k+offset+1 of its top-row pair
-  // and of the next pair. The taps are kept as P0, P1 - P0, P2 - P0 and
-  // (P3 - P2) - (P1 - P0), so that no later stage subtracts before a product.
-  logic [9:0]         tap_base   [LANES][3];
-  logic signed [10:0] tap_right  [LANES][3];
-  logic signed [10:0] tap_down   [LANES][3];
-  logic signed [11:0] tap_cross  [LANES][3];
-  logic [5:0]         tap_ax     [LANES][3];
-  logic [5:0]         tap_ay     [LANES][3];
-  logic               tap_clk;
+  // The sums arrive from across the view's region, so this stage only picks
+  // the top and bottom rows of each lane and registers them.
+  logic [15:0] row_top    [LANES][3];
+  logic [15:0] row_bottom [LANES][3];
+  logic [5:0]  row_weight [LANES];
+  logic        row_clk;
 
-  mws_clock_gate u_gate_tap (
+  mws_clock_gate u_gate_row (
     .clk         (unit_clk),
-    .enable      (position_valid[2]),
+    .enable      (position_valid[3]),
     .test_enable (scan_en),
-    .gated_clk   (tap_clk)
+    .gated_clk   (row_clk)
   );
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_tap
-    logic [16:0] field;
-    logic [2:0]  offset;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_row
+    logic [7:0]  field;
     logic [1:0]  top_pair;
-    logic        column_used;
-    logic        row_used;
-    logic [29:0] pair_left  [3];
-    logic [29:0] pair_right [3];
-    logic [29:0] top_left;
-    logic [29:0] top_right;
-    logic [29:0] bottom_left;
-    logic [29:0] bottom_right;
+    logic [47:0] pair_row [3];
+    logic [47:0] top;
+    logic [47:0] bottom;
 
-    assign field       = position[2][17*lane +: 17];
-    assign offset      = field[2:0];
-    assign top_pair    = field[16:15];
-    assign column_used = field[8:3] != 6'd0;
-    assign row_used    = field[14:9] != 6'd0;
+    assign field    = position[3][8*lane +: 8];
+    assign top_pair = field[7:6];
 
-    // Shift the nine columns k to k+8 of each pair by the offset
     for (genvar pair = 0; pair < 3; pair++) begin : g_pair
-      logic [29:0] span   [9];
-      logic [29:0] shift4 [5];
-      logic [29:0] shift2 [3];
-
-      for (genvar column = 0; column < 9; column++) begin : g_span
-        assign span[column] = window[360*pair + 30*(lane + column) +: 30];
-      end
-
-      for (genvar column = 0; column < 5; column++) begin : g_shift4
-        assign shift4[column] = offset[2] ? span[column + 4] : span[column];
-      end
-
-      for (genvar column = 0; column < 3; column++) begin : g_shift2
-        assign shift2[column] = offset[1] ? shift4[column + 2] : shift4[column];
-      end
-
-      assign pair_left[pair]  = offset[0] ? shift2[1] : shift2[0];
-      assign pair_right[pair] = offset[0] ? shift2[2] : shift2[1];
+      assign pair_row[pair] = filtered_row[192*pair + 48*lane +: 48];
     end
 
     // The bottom row lies in the pair after the top row's
     always_comb begin
       case (top_pair)
         2'd0: begin
-          top_left     = pair_left[0];
-          top_right    = pair_right[0];
-          bottom_left  = pair_left[1];
-          bottom_right = pair_right[1];
+          top    = pair_row[0];
+          bottom = pair_row[1];
         end
         2'd1: begin
-          top_left     = pair_left[1];
-          top_right    = pair_right[1];
-          bottom_left  = pair_left[2];
-          bottom_right = pair_right[2];
+          top    = pair_row[1];
+          bottom = pair_row[2];
         end
         default: begin
-          top_left     = pair_left[2];
-          top_right    = pair_right[2];
-          bottom_left  = pair_left[0];
-          bottom_right = pair_right[0];
+          top    = pair_row[2];
+          bottom = pair_row[0];
         end
       endcase
     end
 
-    for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-      logic signed [10:0] p0;
-      logic signed [10:0] p1;
-      logic signed [10:0] p2;
-      logic signed [10:0] p3;
-
-      assign p0 = $signed({1'b0, top_left[10*channel +: 10]});
-      assign p1 = $signed({1'b0, top_right[10*channel +: 10]});
-      assign p2 = $signed({1'b0, bottom_left[10*channel +: 10]});
-      assign p3 = $signed({1'b0, bottom_right[10*channel +: 10]});
-
-      // A tap of weight zero may be a word that was never fetched, so its
-      // differences are forced to zero.
-      always_ff @(posedge tap_clk) begin
-        tap_base[lane][channel]  <= top_left[10*channel +: 10];
-        tap_right[lane][channel] <= column_used ? p1 - p0 : 11'sd0;
-        tap_down[lane][channel]  <= row_used ? p2 - p0 : 11'sd0;
-        tap_cross[lane][channel] <= (column_used & row_used)
-                                  ? 12'(p3) - 12'(p2) - 12'(p1) + 12'(p0) : 12'sd0;
-      end
+    always_ff @(posedge row_clk) begin
+      row_weight[lane] <= field[5:0];
     end
 
-    // Weights are kept once for each channel to keep their fan-out low
-    for (genvar channel = 0; channel < 3; channel++) begin : g_weight
-      always_ff @(posedge tap_clk) begin
-        tap_ax[lane][channel] <= field[8:3];
-        tap_ay[lane][channel] <= field[14:9];
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Horizontal interpolation
-  // ==========================================================================
-
-  // H0 = (64 - ax) P0 + ax P1 and the row difference H1 - H0
-  logic [15:0]        row_top        [LANES][3];
-  logic signed [16:0] row_difference [LANES][3];
-  logic [5:0]         row_ay         [LANES][3];
-  logic               row_clk;
-
-  mws_clock_gate u_gate_row (
-    .clk         (unit_clk),
-    .enable      (tap_valid),
-    .test_enable (scan_en),
-    .gated_clk   (row_clk)
-  );
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_row
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-      logic signed [7:0]  weight;
-      logic signed [17:0] top_sum;
-      logic signed [17:0] difference_sum;
-
-      assign weight         = $signed({2'b00, tap_ax[lane][channel]});
-      assign top_sum        = $signed({2'b00, tap_base[lane][channel], 6'd0})
-                            + tap_right[lane][channel] * weight;
-      assign difference_sum = 18'(tap_down[lane][channel]) * 18'sd64
-                            + tap_cross[lane][channel] * weight;
-
       always_ff @(posedge row_clk) begin
-        row_top[lane][channel]        <= top_sum[15:0];
-        row_difference[lane][channel] <= difference_sum[16:0];
-        row_ay[lane][channel]         <= tap_ay[lane][channel];
+        row_top[lane][channel]    <= top[16*channel +: 16];
+        row_bottom[lane][channel] <= bottom[16*channel +: 16];
       end
     end
   end
@@ -257,13 +165,25 @@ module mws_sampler (
     .gated_clk   (pixel_clk)
   );
 
+  // As in the row filters, (64 - ay) top + ay bottom is summed as the top
+  // row plus one row per bit of ay, so a bottom row of weight zero, which
+  // may never have been fetched, is never read.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pixel
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-      logic signed [23:0] sum;
+      logic [15:0] top;
+      logic [15:0] bottom;
+      logic [21:0] term [6];
+      logic [21:0] sum;
 
-      assign sum = $signed({2'b00, row_top[lane][channel], 6'd0})
-                 + row_difference[lane][channel] * $signed({2'b00, row_ay[lane][channel]})
-                 + 24'sd2048;
+      assign top    = row_top[lane][channel];
+      assign bottom = row_bottom[lane][channel];
+
+      for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_term
+        assign term[bit_index] = 22'(row_weight[lane][bit_index] ? bottom : top) << bit_index;
+      end
+
+      assign sum = 22'(top) + term[0] + term[1] + term[2] + term[3] + term[4] + term[5]
+                 + 22'd2048;
 
       always_ff @(posedge pixel_clk) begin
         pixel[30*lane + 10*channel +: 10] <= sum[21:12];

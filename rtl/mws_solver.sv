@@ -30,7 +30,7 @@ module mws_solver (
   input  logic          sol_read,
   input  logic          sol_seam,
   input  logic [5:0]    sol_row,
-  output logic [239:0]  sol_rdata,
+  output logic [47:0]   sol_rdata,
 
   output logic          solver_busy,
   output logic [1:0]    prior_valid,
@@ -1427,6 +1427,7 @@ module mws_solver (
   // Solution memories: the solver owns the seam it is solving and the warp
   // reads the seam it is warping, so the two never meet on one memory.
   logic       warp_pending;
+  logic [3:0] warp_shift;
   logic       warp_seam;
   logic       warp_clk;
 
@@ -1455,8 +1456,10 @@ module mws_solver (
   always_ff @(posedge clk) begin
     if (rst) begin
       warp_pending <= 1'b0;
+      warp_shift   <= 4'd0;
     end else begin
       warp_pending <= sol_read;
+      warp_shift   <= {warp_shift[2:0], warp_pending};
     end
   end
 
@@ -1468,13 +1471,23 @@ module mws_solver (
 
   mws_clock_gate u_gate_warp (
     .clk         (clk),
-    .enable      (warp_pending),
+    .enable      (warp_pending | (|warp_shift)),
     .test_enable (scan_en),
     .gated_clk   (warp_clk)
   );
 
+  // The row is registered here and sent one vertex a cycle, so that only
+  // 48 wires cross the view A region to the warp.
+  logic [191:0] warp_rest;
+
   always_ff @(posedge warp_clk) begin
-    sol_rdata <= solution_rdata[warp_seam][239:0];
+    if (warp_pending) begin
+      sol_rdata <= solution_rdata[warp_seam][47:0];
+      warp_rest <= solution_rdata[warp_seam][239:48];
+    end else begin
+      sol_rdata        <= warp_rest[47:0];
+      warp_rest[143:0] <= warp_rest[191:48];
+    end
   end
 
   // ==========================================================================

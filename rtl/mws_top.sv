@@ -103,7 +103,7 @@ module mws_top (
   logic          sol_read;
   logic          sol_seam;
   logic [5:0]    sol_row;
-  logic [239:0]  sol_rdata;
+  logic [47:0]   sol_rdata;
 
   // Line buffers
   logic          band_arrived_a;
@@ -121,8 +121,8 @@ module mws_top (
   logic [5:0]    fetch_quad_a;
   logic [2:0]    fetch_enable_b;
   logic [5:0]    fetch_quad_b;
-  logic [1079:0] window_a;
-  logic [1079:0] window_b;
+  logic [575:0]  filtered_row_a;
+  logic [575:0]  filtered_row_b;
 
   // Samplers and blend
   logic          sample_valid;
@@ -334,51 +334,55 @@ module mws_top (
   // ==========================================================================
 
   mws_line_buffer u_line_buffer_a (
-    .core_clk       (core_clk),
-    .rst_port       (core_rst_port),
-    .rst            (core_rst),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .s_pix_tvalid   (s_pix_a_tvalid),
-    .s_pix_tready   (s_pix_a_tready),
-    .s_pix_tdata    (s_pix_a_tdata),
-    .s_pix_tlast    (s_pix_a_tlast),
-    .s_pix_tuser    (s_pix_a_tuser),
-    .running        (running),
-    .band_arrived   (band_arrived_a),
-    .band_seam      (band_seam_a),
-    .row_ready      (row_ready_a),
-    .protocol_error (protocol_error_a),
-    .fetch_step     (fetch_step),
-    .fetch_valid    (fetch_valid),
-    .fetch_word     (fetch_word),
-    .fetch_enable   (fetch_enable_a),
-    .fetch_quad     (fetch_quad_a),
-    .window         (window_a)
+    .core_clk        (core_clk),
+    .rst_port        (core_rst_port),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .s_pix_tvalid    (s_pix_a_tvalid),
+    .s_pix_tready    (s_pix_a_tready),
+    .s_pix_tdata     (s_pix_a_tdata),
+    .s_pix_tlast     (s_pix_a_tlast),
+    .s_pix_tuser     (s_pix_a_tuser),
+    .running         (running),
+    .band_arrived    (band_arrived_a),
+    .band_seam       (band_seam_a),
+    .row_ready       (row_ready_a),
+    .protocol_error  (protocol_error_a),
+    .fetch_step      (fetch_step),
+    .fetch_valid     (fetch_valid),
+    .fetch_word      (fetch_word),
+    .fetch_enable    (fetch_enable_a),
+    .fetch_quad      (fetch_quad_a),
+    .sample_valid    (sample_valid),
+    .sample_position (sample_position_a),
+    .filtered_row    (filtered_row_a)
   );
 
   mws_line_buffer u_line_buffer_b (
-    .core_clk       (core_clk),
-    .rst_port       (core_rst_port),
-    .rst            (core_rst),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .s_pix_tvalid   (s_pix_b_tvalid),
-    .s_pix_tready   (s_pix_b_tready),
-    .s_pix_tdata    (s_pix_b_tdata),
-    .s_pix_tlast    (s_pix_b_tlast),
-    .s_pix_tuser    (s_pix_b_tuser),
-    .running        (running),
-    .band_arrived   (band_arrived_b),
-    .band_seam      (band_seam_b),
-    .row_ready      (row_ready_b),
-    .protocol_error (protocol_error_b),
-    .fetch_step     (fetch_step),
-    .fetch_valid    (fetch_valid),
-    .fetch_word     (fetch_word),
-    .fetch_enable   (fetch_enable_b),
-    .fetch_quad     (fetch_quad_b),
-    .window         (window_b)
+    .core_clk        (core_clk),
+    .rst_port        (core_rst_port),
+    .rst             (core_rst),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .s_pix_tvalid    (s_pix_b_tvalid),
+    .s_pix_tready    (s_pix_b_tready),
+    .s_pix_tdata     (s_pix_b_tdata),
+    .s_pix_tlast     (s_pix_b_tlast),
+    .s_pix_tuser     (s_pix_b_tuser),
+    .running         (running),
+    .band_arrived    (band_arrived_b),
+    .band_seam       (band_seam_b),
+    .row_ready       (row_ready_b),
+    .protocol_error  (protocol_error_b),
+    .fetch_step      (fetch_step),
+    .fetch_valid     (fetch_valid),
+    .fetch_word      (fetch_word),
+    .fetch_enable    (fetch_enable_b),
+    .fetch_quad      (fetch_quad_b),
+    .sample_valid    (sample_valid),
+    .sample_position (sample_position_b),
+    .filtered_row    (filtered_row_b)
   );
 
   // ==========================================================================
@@ -436,7 +440,7 @@ module mws_top (
     .rst_port        (core_rst_port),
     .rst             (core_rst),
     .scan_en         (scan_en),
-    .window          (window_a),
+    .filtered_row    (filtered_row_a),
     .sample_valid    (sample_valid),
     .sample_position (sample_position_a),
     .pixel_valid     (pixel_valid_a),
@@ -448,7 +452,7 @@ module mws_top (
     .rst_port        (core_rst_port),
     .rst             (core_rst),
     .scan_en         (scan_en),
-    .window          (window_b),
+    .filtered_row    (filtered_row_b),
     .sample_valid    (sample_valid),
     .sample_position (sample_position_b),
     .pixel_valid     (pixel_valid_b),

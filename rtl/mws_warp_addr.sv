@@ -18,11 +18,11 @@ module mws_warp_addr (
   output logic          band_active,      // from band_start to band_done
   output logic          band_expected,    // seam of the next band expected
 
-  // Solution rows, data two cycles after sol_read
+  // Solution rows, vertex i 2 + i cycles after sol_read
   output logic          sol_read,
   output logic          sol_seam,
   output logic [5:0]    sol_row,
-  input  logic [239:0]  sol_rdata,
+  input  logic [47:0]   sol_rdata,
 
   // Line buffer status
   input  logic          band_arrived_a,
@@ -80,7 +80,7 @@ module mws_warp_addr (
   } band_state_t;
 
   band_state_t band_state;
-  logic [2:0]  setup_count;
+  logic [3:0]  setup_count;
   logic        generate_done;
   logic        band_found;
   logic        seam_matches;
@@ -107,7 +107,7 @@ module mws_warp_addr (
       band_start        <= 1'b0;
       band_skip         <= 1'b0;
       band_done         <= 1'b0;
-      setup_count       <= 3'd0;
+      setup_count       <= 4'd0;
       sol_read          <= 1'b0;
       sol_row           <= 6'd0;
       ev_band_done      <= 1'b0;
@@ -136,7 +136,7 @@ module mws_warp_addr (
             band_active       <= 1'b1;
             band_seam         <= band_expected;
             band_state        <= BAND_SETUP;
-            setup_count       <= 3'd0;
+            setup_count       <= 4'd0;
             sol_read          <= 1'b1;
             sol_row           <= 6'd0;
             ev_protocol_error <= protocol_error_a | protocol_error_b
@@ -145,14 +145,15 @@ module mws_warp_addr (
         end
 
         // Vertex rows 0 and 1 are read, and the generator starts once the
-        // step between them is formed.
+        // step between them is formed. A row takes five cycles to arrive,
+        // so row 1 is read once row 0 has left the solver's register.
         BAND_SETUP: begin
-          setup_count <= setup_count + 3'd1;
-          if (setup_count == 3'd0) begin
+          setup_count <= setup_count + 4'd1;
+          if (setup_count == 4'd4) begin
             sol_read <= 1'b1;
             sol_row  <= 6'd1;
           end
-          if (setup_count == 3'd4) begin
+          if (setup_count == 4'd12) begin
             band_state <= BAND_RUN;
           end
         end
@@ -192,7 +193,7 @@ module mws_warp_addr (
 
   logic       advance;
   logic [6:1] stage_valid;
-  logic [1:0] read_pending;
+  logic [5:0] read_pending;
   logic       unit_enable;
   logic       unit_clk;
 
@@ -218,27 +219,29 @@ module mws_warp_addr (
   logic signed [25:0] vertex      [5][2];
   logic signed [20:0] vertex_step [5][2];
   logic signed [19:0] vertex_next [5][2];
-  logic               read_first  [2];
+  logic [5:0]         read_first;
   logic               vertex_clk;
+  logic               vertex_move;
   logic               setup_step;
   logic               generate_row_end;
   logic               generate_cell_end;
 
-  assign setup_step = (band_state == BAND_SETUP) & (setup_count == 3'd4);
+  assign setup_step  = (band_state == BAND_SETUP) & (setup_count == 4'd12);
+  assign vertex_move = setup_step | (advance & generate_row_end);
 
+  // Vertex i of a row arrives when read_pending[1 + i] is set
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      read_pending <= 2'd0;
+      read_pending <= 6'd0;
     end else begin
-      read_pending <= {read_pending[0], sol_read};
+      read_pending <= {read_pending[4:0], sol_read};
     end
-    read_first[0] <= (band_state == BAND_SETUP) & (setup_count == 3'd0);
-    read_first[1] <= read_first[0];
+    read_first <= {read_first[4:0], (band_state == BAND_SETUP) & (setup_count == 4'd0)};
   end
 
   mws_clock_gate u_gate_vertex (
     .clk         (unit_clk),
-    .enable      (read_pending[1] | setup_step | (advance & generate_row_end)),
+    .enable      ((|read_pending[5:1]) | vertex_move),
     .test_enable (scan_en),
     .gated_clk   (vertex_clk)
   );
@@ -250,7 +253,7 @@ module mws_warp_addr (
       logic               low_carry;
       logic signed [20:0] next_step;
 
-      assign arrived = sol_rdata[48*column + 24*component +: 20];
+      assign arrived = sol_rdata[24*component +: 20];
       assign moved   = vertex[column][component] + 26'(vertex_step[column][component]);
 
       // (V + step) >> 6 taken apart, as V + step is a multiple of 64 here
@@ -262,14 +265,14 @@ module mws_warp_addr (
                        - $signed({20'd0, low_carry});
 
       always_ff @(posedge vertex_clk) begin
-        if (read_pending[1]) begin
-          if (read_first[1]) begin
+        if (read_pending[1 + column]) begin
+          if (read_first[1 + column]) begin
             vertex[column][component]      <= {arrived, 6'd0};
             vertex_step[column][component] <= '0;
           end else begin
             vertex_next[column][component] <= arrived;
           end
-        end else begin
+        end else if (vertex_move) begin
           vertex[column][component] <= moved;
           if (setup_step || generate_cell_end) begin
             vertex_step[column][component] <= next_step;

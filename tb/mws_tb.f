@@ -16,6 +16,7 @@ rtl/mws_match_intake.sv
 rtl/mws_solver_divider.sv
 rtl/mws_solver_product.sv
 rtl/mws_solver.sv
+rtl/mws_row_filter.sv
 rtl/mws_line_buffer.sv
 rtl/mws_sampler.sv
 rtl/mws_warp_addr.sv
