@@ -44,7 +44,28 @@ check function   signoff run signoff/mws_top.toml --only lock,design,bench,cover
 # Full-size flow, as far as it goes
 # ---------------------------------------------------------------------------
 
-check flow       make place picture
+check flow       make place picture cts
+
+# The route stage stops ahead of detailed routing while setup on the global
+# routes misses its bar, and after it while the router leaves violations.
+# Either stop passes here only while signoff/pending lists it; any other
+# failure of the stage fails.
+route_as_far_as_it_goes() {
+    if make route; then
+        return 0
+    fi
+    local log=build/flow/logs/route.log
+    if grep -q "below the bar" "$log" && grep -q "^flow.route " signoff/pending; then
+        echo "route stopped at the setup bar, listed in signoff/pending as flow.route"
+        return 0
+    fi
+    if grep -q "router violations after detailed route" "$log" && grep -q "^mws_top:routing " signoff/pending; then
+        echo "route stopped on router violations, listed in signoff/pending as mws_top:routing"
+        return 0
+    fi
+    return 1
+}
+check route      route_as_far_as_it_goes
 check floorplan  python3 scripts/check_floorplan.py build/flow/place.def
 check bad_floorplan make check-floorplan-bad
 check early      signoff run signoff/mws_top.toml --early build/flow/place.def \

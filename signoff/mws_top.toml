@@ -80,6 +80,18 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains; each is open while the clock of the flop before it is low, so the flop after it, on the other clock, takes the bit half a cycle later"
 
+# Output pixels carry zero in bits 127:120, and every access returns OKAY
+[[allow]]
+what   = "constant_output"
+names  = ["m_pix_tdata[120]", "m_pix_tdata[121]", "m_pix_tdata[122]", "m_pix_tdata[123]", "m_pix_tdata[124]", "m_pix_tdata[125]", "m_pix_tdata[126]", "m_pix_tdata[127]", "s_axil_bresp", "s_axil_rresp"]
+reason = "the specification makes output pixel bits 127:120 zero and gives every register access the response OKAY"
+
+# No register holds more than 16 bits
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register holds more than 16 bits, so the upper two bytes of write data and their strobes are not used"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
