@@ -5,6 +5,7 @@
 rtl/mws_clock_gate.sv
 rtl/mws_reset_sync.sv
 rtl/mws_sram_256x128.sv
+rtl/mws_row_filter.sv
 rtl/mws_line_buffer.sv
 rtl/mws_sampler.sv
 rtl/mws_warp_addr.sv

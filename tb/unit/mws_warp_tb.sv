@@ -106,7 +106,7 @@ module mws_warp_tb;
   logic         sol_read;
   logic         sol_seam;
   logic [5:0]   sol_row;
-  logic [239:0] sol_rdata;
+  logic [47:0]  sol_rdata;
 
   logic          band_arrived_a;
   logic          band_seam_a;
@@ -123,8 +123,8 @@ module mws_warp_tb;
   logic [5:0]    fetch_quad_a;
   logic [2:0]    fetch_enable_b;
   logic [5:0]    fetch_quad_b;
-  logic [1079:0] window_a;
-  logic [1079:0] window_b;
+  logic [575:0]  filtered_row_a;
+  logic [575:0]  filtered_row_b;
   logic          sample_valid;
   logic [67:0]   sample_position_a;
   logic [67:0]   sample_position_b;
@@ -143,51 +143,55 @@ module mws_warp_tb;
   logic          ev_protocol_error;
 
   mws_line_buffer u_line_buffer_a (
-    .core_clk       (core_clk),
-    .rst_port       (rst_port),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .s_pix_tvalid   (s_pix_a_tvalid),
-    .s_pix_tready   (s_pix_a_tready),
-    .s_pix_tdata    (s_pix_a_tdata),
-    .s_pix_tlast    (s_pix_a_tlast),
-    .s_pix_tuser    (s_pix_a_tuser),
-    .running        (running),
-    .band_arrived   (band_arrived_a),
-    .band_seam      (band_seam_a),
-    .row_ready      (row_ready_a),
-    .protocol_error (protocol_error_a),
-    .fetch_step     (fetch_step),
-    .fetch_valid    (fetch_valid),
-    .fetch_word     (fetch_word),
-    .fetch_enable   (fetch_enable_a),
-    .fetch_quad     (fetch_quad_a),
-    .window         (window_a)
+    .core_clk        (core_clk),
+    .rst_port        (rst_port),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .s_pix_tvalid    (s_pix_a_tvalid),
+    .s_pix_tready    (s_pix_a_tready),
+    .s_pix_tdata     (s_pix_a_tdata),
+    .s_pix_tlast     (s_pix_a_tlast),
+    .s_pix_tuser     (s_pix_a_tuser),
+    .running         (running),
+    .band_arrived    (band_arrived_a),
+    .band_seam       (band_seam_a),
+    .row_ready       (row_ready_a),
+    .protocol_error  (protocol_error_a),
+    .fetch_step      (fetch_step),
+    .fetch_valid     (fetch_valid),
+    .fetch_word      (fetch_word),
+    .fetch_enable    (fetch_enable_a),
+    .fetch_quad      (fetch_quad_a),
+    .sample_valid    (sample_valid),
+    .sample_position (sample_position_a),
+    .filtered_row    (filtered_row_a)
   );
 
   mws_line_buffer u_line_buffer_b (
-    .core_clk       (core_clk),
-    .rst_port       (rst_port),
-    .rst            (rst),
-    .scan_en        (scan_en),
-    .scan_mode      (scan_mode),
-    .s_pix_tvalid   (s_pix_b_tvalid),
-    .s_pix_tready   (s_pix_b_tready),
-    .s_pix_tdata    (s_pix_b_tdata),
-    .s_pix_tlast    (s_pix_b_tlast),
-    .s_pix_tuser    (s_pix_b_tuser),
-    .running        (running),
-    .band_arrived   (band_arrived_b),
-    .band_seam      (band_seam_b),
-    .row_ready      (row_ready_b),
-    .protocol_error (protocol_error_b),
-    .fetch_step     (fetch_step),
-    .fetch_valid    (fetch_valid),
-    .fetch_word     (fetch_word),
-    .fetch_enable   (fetch_enable_b),
-    .fetch_quad     (fetch_quad_b),
-    .window         (window_b)
+    .core_clk        (core_clk),
+    .rst_port        (rst_port),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
+    .s_pix_tvalid    (s_pix_b_tvalid),
+    .s_pix_tready    (s_pix_b_tready),
+    .s_pix_tdata     (s_pix_b_tdata),
+    .s_pix_tlast     (s_pix_b_tlast),
+    .s_pix_tuser     (s_pix_b_tuser),
+    .running         (running),
+    .band_arrived    (band_arrived_b),
+    .band_seam       (band_seam_b),
+    .row_ready       (row_ready_b),
+    .protocol_error  (protocol_error_b),
+    .fetch_step      (fetch_step),
+    .fetch_valid     (fetch_valid),
+    .fetch_word      (fetch_word),
+    .fetch_enable    (fetch_enable_b),
+    .fetch_quad      (fetch_quad_b),
+    .sample_valid    (sample_valid),
+    .sample_position (sample_position_b),
+    .filtered_row    (filtered_row_b)
   );
 
   mws_warp_addr u_warp_addr (
@@ -241,7 +245,7 @@ module mws_warp_tb;
     .rst_port        (rst_port),
     .rst             (rst),
     .scan_en         (scan_en),
-    .window          (window_a),
+    .filtered_row    (filtered_row_a),
     .sample_valid    (sample_valid),
     .sample_position (sample_position_a),
     .pixel_valid     (pixel_valid_a),
@@ -253,7 +257,7 @@ module mws_warp_tb;
     .rst_port        (rst_port),
     .rst             (rst),
     .scan_en         (scan_en),
-    .window          (window_b),
+    .filtered_row    (filtered_row_b),
     .sample_valid    (sample_valid),
     .sample_position (sample_position_b),
     .pixel_valid     (pixel_valid_b),
@@ -424,26 +428,41 @@ module mws_warp_tb;
   // Solver and match intake stand-ins
   // ==========================================================================
 
-  logic       read_delayed = 1'b0;
+  int cycle = 0;
+
+  // The solver sends vertex i of a row 2 + i cycles after sol_read and holds
+  // one row at a time. A read less than five cycles after the previous one
+  // is counted as an error.
+  int         read_age = 6;
+  int         read_gap_errors = 0;
   logic       read_seam;
   logic [5:0] read_row;
 
   always @(posedge core_clk) begin
-    read_delayed <= sol_read;
-    read_seam    <= sol_seam;
-    read_row     <= sol_row;
-    if (read_delayed) begin
-      for (int column = 0; column < 5; column++) begin
-        for (int component = 0; component < 2; component++) begin
-          sol_rdata[48*column + 24*component +: 24] <= 24'(grid_value(read_seam, column, read_row, component));
-        end
+    if (read_age >= 1 && read_age <= 5) begin
+      for (int component = 0; component < 2; component++) begin
+        sol_rdata[24*component +: 24] <= 24'(grid_value(read_seam, read_age - 1, read_row, component));
       end
     end else begin
-      sol_rdata <= {8{$urandom}};
+      sol_rdata <= 48'({$urandom, $urandom});
+    end
+
+    if (sol_read && read_age < 5) begin
+      read_gap_errors <= read_gap_errors + 1;
+      $display("sol_read %0d cycles after the last one at cycle %0d", read_age, cycle);
+    end
+
+    if (rst) begin
+      read_age = 6;
+    end else if (sol_read) begin
+      read_age  = 1;
+      read_seam = sol_seam;
+      read_row  = sol_row;
+    end else if (read_age < 6) begin
+      read_age = read_age + 1;
     end
   end
 
-  int cycle = 0;
   int seam_warping [2] = '{0, 0};
   int skipped = 0;
   int started = 0;
@@ -646,6 +665,10 @@ module mws_warp_tb;
     end
     if (protocol_events != (send_errors ? 3 : 0)) begin
       $display("protocol error events %0d, expected %0d", protocol_events, send_errors ? 3 : 0);
+      errors = errors + 1;
+    end
+    if (read_gap_errors != 0) begin
+      $display("solution rows read too close together %0d times", read_gap_errors);
       errors = errors + 1;
     end
     if (skipped != (($test$plusargs("skip") && reset_cycle == 0) ? 1 : 0)) begin

@@ -3,13 +3,13 @@
 # run_warp.sh  builds and runs the warp path unit testbench
 # ===========================================================================
 #
-# Usage, from anywhere in the checkout:  tb/unit/run_warp.sh
+# Usage, from anywhere in the checkout:  tb/unit/run_warp.sh [BUILD_FOLDER]
 
 set -u
 
 cd "$(dirname "$0")/../.."
 
-build=build/warp/unit
+build=${1:-build/warp/unit}
 mkdir -p "$build"
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
