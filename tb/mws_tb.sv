@@ -635,6 +635,10 @@ module mws_tb;
   int          band_last_cycle [MAX_BANDS];
   bit          output_idle_check = 1'b0;
 
+  // Outputs are judged only once the first core reset has acted, because
+  // the block's state before that is unknown
+  bit          output_armed      = 1'b0;
+
   // Output errors repeat on every row, so only the first few are printed
   int output_errors = 0;
 
@@ -712,7 +716,7 @@ module mws_tb;
         default: m_pix_tready = 1'b0;
       endcase
 
-      if (m_pix_tvalid === 1'b1 && m_pix_tready) begin
+      if (output_armed && m_pix_tvalid === 1'b1 && m_pix_tready) begin
         take_output_beat();
       end else if (output_strict && (out_beat != 0 || out_row % ROWS_PER_BAND != 0)) begin
         if (m_pix_tvalid !== 1'b1)
@@ -885,6 +889,7 @@ module mws_tb;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     wait_cycles(8);
+    output_armed = 1'b1;
     core_rst_n = 1'b1;
     wait_cycles(4);
     cfg_rst_n = 1'b1;
