@@ -509,7 +509,7 @@ def check_chains(layout, library, report):
 
     def is_buffer(owner):
         name = master_of(owner)
-        return name.startswith(("BUF", "INV", "HB")) and len(signal_pins(owner, "INPUT")) == 1
+        return name.startswith(("BUF", "INV", "HB", "CKINV", "CKBUF")) and len(signal_pins(owner, "INPUT")) == 1
 
     def output_net(owner):
         for pin in signal_pins(owner, "OUTPUT"):
