@@ -90,3 +90,14 @@ Both need more horizontal room along the strip, which only the floorplan
 SRAMs can give. No final database, GDS or hand-off view of the flow exists
 yet. The GDS merge and the pictures were tried on the unclean route and
 ran.
+
+5. Pictures
+===========
+
+``runs/mws_top_layout.png`` shows the whole layout of this route and
+``runs/route_trial_congestion.png`` the estimated routing congestion of the
+150 um of the strip from x = 230 um, over the view A SRAMs. Both were drawn
+by ``flow/final_picture.tcl`` and reduced with ImageMagick. The channels
+between the SRAM pairs are the hot spots. ``runs/place_layout.png`` shows
+the placement of the same run, drawn by ``flow/picture.tcl``.
+
