@@ -99,5 +99,5 @@ ran.
 150 um of the strip from x = 230 um, over the view A SRAMs. Both were drawn
 by ``flow/final_picture.tcl`` and reduced with ImageMagick. The channels
 between the SRAM pairs are the hot spots. ``runs/place_layout.png`` shows
-the placement of the same run, drawn by ``flow/picture.tcl``.
+the placement of run 1, before the scan chains, drawn by ``flow/picture.tcl``.
 
