@@ -14,7 +14,9 @@ it. Each finding below is a case that fails on the plan as it stood, with its
 severity, the fix now in the specification (doc/plan.rst) and the test or run
 that covers it. Runs are those of the verification plan
 (doc/verification.rst, section 4). DR-1 to DR-13 come from the first review,
-and DR-14 to DR-17 from a second reading of the same plan.
+and DR-14 to DR-17 from a second reading of the same plan. DR-18 to DR-20 come
+from the review of the later change that filters each row in its line-buffer
+pair and sends the solution one vertex a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,42 @@ and DR-14 to DR-17 from a second reading of the same plan.
      - A seam's next match list is held by tready until the band using its
        present solution has been warped (plan, section 5.2).
      - sequence: list offered during its seam's band
+   * - DR-18
+     - After repair on global routes the worst setup path, -38.9 ps, lies
+       inside a row filter, from select[0][1][2] to row[30] of view A pair
+       0. Its one stage holds the 8:1 tap choice, six weight multiplexers
+       and a seven-operand 16-bit sum, 660 ps of logic at SS after the clock
+       tree (select[3][2][0] to row[189] of the same filter), where
+       the former tap stage alone had 5.5 ps to spare after the clock tree.
+     - Serious
+     - Split the filter into a tap stage and a sum stage. The sums then
+       arrive five cycles after sample_valid, the sampler's position delay
+       grows to five stages, and the output FIFO needs one more slot for
+       the longer credit loop.
+     - none yet
+   * - DR-19
+     - The late core reset runs from its synchronizer at the west end to
+       the unit clock gate of the view B line buffer and misses setup by
+       28.8 ps after the clock tree, because the gate's clock arrives
+       336 ps before the synchronizer's. The path fails only since this
+       change.
+     - Serious
+     - Each unit registers the early reset output beside its unit clock
+       gate and uses that copy in the gate enable. The copy follows the
+       late output cycle for cycle, so the order of plan section 3.2 is
+       kept, and the path across the strip ends at a flop on the leaf
+       clock.
+     - none yet
+   * - DR-20
+     - Plan sections 1 and 10 still size the block at about 80,000 cells
+       and 12,000 um2 (557 x 111 um), while the unit table now sums to
+       about 102,000 with the clock tree and the change measures 103,397
+       cells, 14,573 um2 and a 572.40 x 114.48 um core. The run record
+       gives the filters about 11,000 cells, which is the net growth, but
+       synthesis puts 26% of 103,699 cells (about 27,000) in the six row
+       filters.
+     - Minor
+     - Restate sections 1 and 10 from the measured area, (14,573 +
+       26,032) / 0.62 = 65,500 um2 or 572 x 114.5 um at 5:1, and give the
+       filter cost as measured.
+     - floorplan check (core size and aspect)

@@ -14,7 +14,8 @@ instance serves both seams in turn. For each seam it stores up to 256 feature
 matches, solves a displacement mesh of 5 x 61 vertices over the 512 x 3840
 overlap band, and then warps and feather-blends the band from the two views at
 four output pixels a cycle. The block is hardened in ASAP7 as one flat level,
-``mws_top``, with 19 SRAM macros and about 80,000 placed cells. core_clk runs
+``mws_top``, with 19 SRAM macros and about 103,000 synthesized cells (the plan
+estimated 80,000 placed cells). core_clk runs
 at 1.35 GHz at the SS corner (0.63 V, 100 C).
 
 A frame runs as follows. The seam 0 match list arrives and is stored, the
@@ -427,9 +428,10 @@ power at the typical corner over a window of the band. Idle must be at most
 =============
 
 The block is a strip between the dewarp engine to the north and the NoC
-bridge to the south. With about 12,000 um2 of standard cells and 26,032 um2 of
-macros, a utilization of 62% gives a core of about 62,000 um2, or about
-557 x 111 um at 5:1.
+bridge to the south. The core is sized from the synthesized cell area. With
+14,573 um2 of standard cells and 26,032 um2 of macros, a utilization of 62%
+gives a core of about 65,500 um2, or 572.4 x 114.5 um at 5:1 (the plan
+estimated 12,000 um2 of cells and 557 x 111 um).
 
 The macros stand upright, because their pins lie on one vertical edge in M4,
 and form one row along the strip. The regions from west to east are listed in
