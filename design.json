@@ -31,7 +31,9 @@
   "bench": {
     "top": "mws_tb",
     "files": [
+      "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
+      "tb/models/INVx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram_256x64.sv",

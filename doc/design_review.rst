@@ -165,7 +165,10 @@ pair and sends the solution one vertex a cycle.
        arrive five cycles after sample_valid, the sampler's position delay
        grows to five stages, and the output FIFO needs one more slot for
        the longer credit loop.
-     - none yet
+     - all eight bench runs bit-exact, workload band_cycles 491,520; warp
+       unit bench at full rate and under backpressure; synthesis netlist
+       with the tap and sum registers of every filter. Setup not yet
+       rerun on a layout.
    * - DR-19
      - The late core reset runs from its synchronizer at the west end to
        the unit clock gate of the view B line buffer and misses setup by
@@ -178,7 +181,10 @@ pair and sends the solution one vertex a cycle.
        late output cycle for cycle, so the order of plan section 3.2 is
        kept, and the path across the strip ends at a flop on the leaf
        clock.
-     - none yet
+     - core_reset, cfg_reset and idle (reset bypass in scan mode);
+       four-state reset check on RTL and on the synthesized netlist;
+       synthesis netlist with the eight gate reset flops. Setup not yet
+       rerun on a layout.
    * - DR-20
      - Plan sections 1 and 10 still size the block at about 80,000 cells
        and 12,000 um2 (557 x 111 um), while the unit table now sums to

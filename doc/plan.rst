@@ -99,15 +99,20 @@ edge only.
 
 Each domain has its own active-low reset, core_rst_n and cfg_rst_n. Each
 passes through an ``mws_reset_sync`` in its own domain. Both assertion and
-release are synchronized, through two flops, so a reset never changes a
-port's handshake between clock edges. The synchronizer gives two outputs, one
-cycle apart. The early output clears every ready and valid output register at
-one edge. The late output resets the rest of the domain's logic at the next
-edge. A handshake completed at the edge where ready falls is therefore
-completed into logic that is still running, and is lost only with the rest of
-the state. Every flop other than the synchronizers has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. A reset must be held low
-for at least four cycles of its clock.
+release are synchronized, through two flops, so a reset never changes a port's
+handshake between clock edges. The synchronizer gives two outputs, one cycle
+apart. The early output clears every ready and valid output register at one
+edge. The late output resets the rest of the domain's logic at the next edge.
+No clock gate enable reads the late output directly, because it arrives from
+the west end of the strip and the gates' clock pins are early in the tree.
+Each gate that needs it takes a copy from a flop beside the gate, which
+registers the early output on the free-running clock, and the solver and the
+match intake register their whole unit enable. The copy equals the late output
+cycle for cycle. A handshake completed at the edge where ready falls is
+therefore completed into logic that is still running, and is lost only with
+the rest of the state. Every flop other than the synchronizers has a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. A reset
+must be held low for at least four cycles of its clock.
 
 A reset of one domain alone leaves the other running. Its effects on every
 port and register are given in doc/interface.rst, section 5.
@@ -118,10 +123,16 @@ port and register are given in doc/interface.rst, section 5.
 The block has two modes. In ``func`` the clocks run at the periods above. In
 ``shift`` both clocks run at 5 ns (200 MHz), scan_mode and scan_en are held at
 1, and 16 scan chains shift. scan_mode makes each reset synchronizer pass its
-reset input straight through and holds every SRAM chip enable low. scan_en
-drives the test enable of every clock gate. A chain never crosses from one
-clock to the other without a lockup latch, and never ends on the first stage
-of a reset synchronizer.
+reset input straight through and holds every SRAM chip enable low. The bypass
+is built from kit cells in ``mws_reset_sync``, an inverter each for the reset
+and scan_mode and an AND-OR cell for each output, so that synthesis cannot
+merge it into the logic that it drives and scan_mode = 0 blocks the raw reset
+at the cell. In scan mode both outputs follow the reset input, so the copy of
+the early output at each clock gate (section 3.2) lags the logic's reset by
+one cycle. Logic behind a closed gate is then reset from the second edge of
+the reset, which the four-cycle minimum covers. scan_en drives the test enable
+of every clock gate. A chain never crosses from one clock to the other without
+a lockup latch, and never ends on the first stage of a reset synchronizer.
 
 4. Data Formats
 ===============
@@ -413,10 +424,12 @@ enable is the previous stage's registered valid, so the enable settles early
 in the cycle. Each unit also has a unit clock gate, enabled from flops while
 the unit has work, ahead of its stage gates. The warp advances on a registered
 credit from the output FIFO, so a stall from m_pix_tready also reaches the
-gates from flops. A gated input register holds the multiplier inputs still, so
-no separate isolation logic sits at the head of a stage. At least 92% of flops
-are gated, and the idle clock reaches only the gates, the port registers and
-the control state. SRAM chip enables are asserted only for real accesses.
+gates from flops. A credit returns 13 cycles after its beat is issued, so the
+FIFO holds 14 beats, 13 for full rate and one spare. A gated input register
+holds the multiplier inputs still, so no separate isolation logic sits at the
+head of a stage. At least 92% of flops are gated, and the idle clock reaches
+only the gates, the port registers and the control state. SRAM chip enables
+are asserted only for real accesses.
 
 The three loads are defined on the testbench's activity. Full load is a band
 at one beat a cycle on all three streams. Half load is valid every other cycle
@@ -453,15 +466,17 @@ warp. Each pair's read data is registered in its channel, because the 218 ps
 access leaves no time to cross the strip in the same cycle. The SRAMs block M1
 to M4 over three quarters of the strip's height, so a bus along the strip
 crosses them on M6 alone. Each pair therefore filters its own row in its
-channel, choosing each lane's two taps and forming (64 - ax) P0 + ax P1, and
-sends 192 bits to the sampler instead of its 360-bit window. The sampler only
-chooses and combines the top and bottom rows, so only four 30-bit samples a
-view travel to the warp region. The solution rows reach the warp one vertex a
-cycle over a 48-bit bus for the same reason (runs/route_global.rst). The clock enters on the west edge and runs 500 um along the
-strip, so the tree is a trunk along the strip with the port registers balanced
-to the mean arrival. Signals and the block's power grid use M1 to M7, the
-supply pins are M7 straps, and M8 and M9 are left to the chip. The block is one
-flat level, so its own timing is its flat timing.
+channel and sends 192 bits to the sampler instead of its 360-bit window. The
+filter registers each lane's two taps in one stage and forms
+(64 - ax) P0 + ax P1 in the next, because the tap choice and the sum do not
+fit one cycle together. The sampler only chooses and combines the top and
+bottom rows, so only four 30-bit samples a view travel to the warp region. The
+solution rows reach the warp one vertex a cycle over a 48-bit bus for the same
+reason (runs/route_global.rst). The clock enters on the west edge and runs
+500 um along the strip, so the tree is a trunk along the strip with the port
+registers balanced to the mean arrival. Signals and the block's power grid use
+M1 to M7, the supply pins are M7 straps, and M8 and M9 are left to the chip.
+The block is one flat level, so its own timing is its flat timing.
 
 11. Unit Interfaces
 ===================
@@ -487,7 +502,7 @@ sol_rdata[47:0]                          solver, warp           vertex i of the 
 sample_valid, sample_position_a/b[67:0]  warp, line_buffer,     lane k in bits 17k+16 to 17k: offset (2:0), ax (8:3), ay (14:9) and
                                          sampler                pair of the top row (16:15)
 filtered_row_a/b[575:0]                  line_buffer, sampler   (64 - ax) P0 + ax P1 of pair p for lane k and channel c (16 bits at
-                                                                192p+48k+16c), four cycles after sample_valid
+                                                                192p+48k+16c), five cycles after sample_valid
 ev_* (solve_done, band_done, match       units, event_stretch,  events for IRQ_STATUS; stretched to two core_clk cycles
 _dropped, protocol_error, band_skipped)  regs
 core_in_reset                            reset_sync, regs       core logic held in reset (STATUS and CORE_RESET)

@@ -33,11 +33,11 @@ module mws_blend (
   output logic [1:0]    m_pix_tuser
 );
 
-  // A credit returns twelve cycles after its beat is issued, so twelve
-  // slots keep the warp at full rate and the thirteenth is spare.
+  // A credit returns thirteen cycles after its beat is issued, so thirteen
+  // slots keep the warp at full rate and the fourteenth is spare.
   localparam int LANES        = 4;
-  localparam int SAMPLE_DELAY = 6;
-  localparam int OUTPUT_SLOTS = 13;
+  localparam int SAMPLE_DELAY = 7;
+  localparam int OUTPUT_SLOTS = 14;
   localparam int SLOT_BITS    = 4;
 
   localparam logic [SLOT_BITS-1:0] LAST_SLOT = SLOT_BITS'(OUTPUT_SLOTS - 1);
@@ -54,10 +54,18 @@ module mws_blend (
   logic                    product_valid;
   logic [SLOT_BITS:0]      fifo_used;
   logic                    fifo_filled;
+  logic                    gate_reset;
   logic                    unit_enable;
   logic                    unit_clk;
 
-  assign unit_enable = rst | sample_valid | (|tag_valid) | pixel_valid_a
+  // The gate reads a local copy of the late reset, made from the early one
+  // on the free-running clock, because the late reset arrives from across
+  // the strip.
+  always_ff @(posedge core_clk) begin
+    gate_reset <= rst_port;
+  end
+
+  assign unit_enable = gate_reset | sample_valid | (|tag_valid) | pixel_valid_a
                      | input_valid | product_valid | fifo_filled
                      | m_pix_tvalid | credit | band_sent;
 
@@ -72,7 +80,7 @@ module mws_blend (
   // Tag delay
   // ==========================================================================
 
-  // Tags wait for the samples, which leave the samplers six cycles after
+  // Tags wait for the samples, which leave the samplers seven cycles after
   // their positions.
   logic [TAG_BITS-1:0] tag [SAMPLE_DELAY];
 

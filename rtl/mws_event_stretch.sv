@@ -4,6 +4,7 @@
 
 module mws_event_stretch (
   input  logic clk,
+  input  logic rst_port,
   input  logic rst,
   input  logic scan_en,
   input  logic ev_solve_done,
@@ -22,6 +23,7 @@ module mws_event_stretch (
   logic [4:0] events;
   logic [4:0] events_delayed;
   logic [4:0] events_held;
+  logic       gate_reset;
   logic       gate_enable;
   logic       gated_clk;
 
@@ -32,8 +34,14 @@ module mws_event_stretch (
                    ev_band_done,
                    ev_solve_done};
 
+  // The gate reads a local copy of the late reset, made from the early one
+  // on the free-running clock, as in the other core units.
+  always_ff @(posedge clk) begin
+    gate_reset <= rst_port;
+  end
+
   // Clock only while a pulse is in flight
-  assign gate_enable = rst | (|events) | (|events_delayed) | (|events_held);
+  assign gate_enable = gate_reset | (|events) | (|events_delayed) | (|events_held);
 
   mws_clock_gate u_gate (
     .clk         (clk),

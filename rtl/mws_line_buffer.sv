@@ -80,9 +80,17 @@ module mws_line_buffer (
   logic       write_valid;
   logic       fetch_row_start;
   logic       row_ready_next;
-  logic [2:0] filter_valid;
+  logic [3:0] filter_valid;
+  logic       gate_reset;
 
-  assign unit_enable = rst | port_valid | (queue_used != 3'd0) | write_valid
+  // The gate takes its own copy of the late reset, made from the early one
+  // on the free-running clock, because the gate's clock pin is early in the
+  // tree and the late reset comes from across the strip.
+  always_ff @(posedge core_clk) begin
+    gate_reset <= rst_port;
+  end
+
+  assign unit_enable = gate_reset | port_valid | (queue_used != 3'd0) | write_valid
                      | fetch_step | req_step | read_step | fetch_row_start
                      | protocol_error | (row_ready ^ row_ready_next)
                      | sample_valid | (|filter_valid);
@@ -472,9 +480,9 @@ module mws_line_buffer (
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      filter_valid <= 3'd0;
+      filter_valid <= 4'd0;
     end else begin
-      filter_valid <= {filter_valid[1:0], sample_valid};
+      filter_valid <= {filter_valid[2:0], sample_valid};
     end
   end
 
@@ -536,6 +544,7 @@ module mws_line_buffer (
       .position_valid (filter_valid[1]),
       .position       (filter_position[1]),
       .select_valid   (filter_valid[2]),
+      .sum_valid      (filter_valid[3]),
       .window         ({word_newest, word_middle, word_oldest}),
       .row            (filtered_row[192*pair +: 192])
     );

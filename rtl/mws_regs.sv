@@ -85,6 +85,13 @@ module mws_regs (
   logic        ar_pending;
   logic        write_fire;
   logic        read_fire;
+  logic        gate_reset;
+
+  // The write and read gates read a local copy of the late reset, made from
+  // the early one on the free-running clock, as in the core units.
+  always_ff @(posedge clk) begin
+    gate_reset <= rst_port;
+  end
 
   // When a write and a read are pending together, the write goes first and
   // the read follows one cycle later with the updated value.
@@ -241,7 +248,7 @@ module mws_regs (
 
   mws_clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (write_fire | rst),
+    .enable      (write_fire | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -360,7 +367,7 @@ module mws_regs (
 
   mws_clock_gate u_gate_read (
     .clk         (clk),
-    .enable      (read_fire | rst),
+    .enable      (read_fire | gate_reset),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );

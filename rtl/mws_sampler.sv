@@ -25,12 +25,20 @@ module mws_sampler (
   // Unit clock
   // ==========================================================================
 
-  logic [3:0] position_valid;
+  logic [4:0] position_valid;
   logic       row_valid;
+  logic       gate_reset;
   logic       unit_enable;
   logic       unit_clk;
 
-  assign unit_enable = rst | sample_valid | (|position_valid) | row_valid | pixel_valid;
+  // The gate reads a local copy of the late reset, made from the early one
+  // on the free-running clock, because the late reset arrives from across
+  // the strip.
+  always_ff @(posedge core_clk) begin
+    gate_reset <= rst_port;
+  end
+
+  assign unit_enable = gate_reset | sample_valid | (|position_valid) | row_valid | pixel_valid;
 
   mws_clock_gate u_gate_unit (
     .clk         (core_clk),
@@ -41,12 +49,12 @@ module mws_sampler (
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
-      position_valid <= 4'd0;
+      position_valid <= 5'd0;
       row_valid      <= 1'b0;
       pixel_valid    <= 1'b0;
     end else begin
-      position_valid <= {position_valid[2:0], sample_valid};
-      row_valid      <= position_valid[3];
+      position_valid <= {position_valid[3:0], sample_valid};
+      row_valid      <= position_valid[4];
       pixel_valid    <= row_valid;
     end
   end
@@ -55,16 +63,16 @@ module mws_sampler (
   // Position delay
   // ==========================================================================
 
-  // ay and the top-row pair wait four cycles, so that they meet the sums
+  // ay and the top-row pair wait five cycles, so that they meet the sums
   // that the row filters form from the fetch issued with them.
-  logic [31:0] position [4];
+  logic [31:0] position [5];
   logic [31:0] lane_fields;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_field
     assign lane_fields[8*lane +: 8] = sample_position[17*lane + 9 +: 8];
   end
 
-  for (genvar stage = 0; stage < 4; stage++) begin : g_delay
+  for (genvar stage = 0; stage < 5; stage++) begin : g_delay
     logic stage_clk;
     logic stage_enable;
 
@@ -103,7 +111,7 @@ module mws_sampler (
 
   mws_clock_gate u_gate_row (
     .clk         (unit_clk),
-    .enable      (position_valid[3]),
+    .enable      (position_valid[4]),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
@@ -115,7 +123,7 @@ module mws_sampler (
     logic [47:0] top;
     logic [47:0] bottom;
 
-    assign field    = position[3][8*lane +: 8];
+    assign field    = position[4][8*lane +: 8];
     assign top_pair = field[7:6];
 
     for (genvar pair = 0; pair < 3; pair++) begin : g_pair

@@ -240,6 +240,7 @@ module mws_top (
 
   mws_event_stretch u_event_stretch (
     .clk                     (core_clk),
+    .rst_port                (core_rst_port),
     .rst                     (core_rst),
     .scan_en                 (scan_en),
     .ev_solve_done           (ev_solve_done),

@@ -65,7 +65,7 @@ module mws_warp_addr (
 
   localparam int          LANES        = 4;
   // One credit for each slot of the output FIFO in mws_blend
-  localparam logic [4:0]  OUTPUT_SLOTS = 5'd13;
+  localparam logic [4:0]  OUTPUT_SLOTS = 5'd14;
   localparam logic [11:0] LAST_ROW     = 12'd3839;
 
   // ==========================================================================
@@ -194,10 +194,18 @@ module mws_warp_addr (
   logic       advance;
   logic [6:1] stage_valid;
   logic [5:0] read_pending;
+  logic       gate_reset;
   logic       unit_enable;
   logic       unit_clk;
 
-  assign unit_enable = rst | (band_state != BAND_IDLE) | advance | (|stage_valid)
+  // The gate reads a local copy of the late reset, made from the early one
+  // on the free-running clock, because the late reset arrives from across
+  // the strip.
+  always_ff @(posedge core_clk) begin
+    gate_reset <= rst_port;
+  end
+
+  assign unit_enable = gate_reset | (band_state != BAND_IDLE) | advance | (|stage_valid)
                      | fetch_step | sample_valid | (|read_pending) | credit;
 
   mws_clock_gate u_gate_unit (

@@ -24,7 +24,9 @@ rtl/mws_blend.sv
 rtl/mws_top.sv
 
 // Cell and SRAM models
+tb/models/AO22x1_ASAP7_75t_L.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/INVx1_ASAP7_75t_L.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x64.sv

@@ -11,7 +11,9 @@ rtl/mws_sampler.sv
 rtl/mws_warp_addr.sv
 rtl/mws_blend.sv
 
+tb/models/AO22x1_ASAP7_75t_L.sv
 tb/models/ICGx1_ASAP7_75t_L.sv
+tb/models/INVx1_ASAP7_75t_L.sv
 tb/models/fakeram_256x128.sv
 
 tb/unit/mws_warp_tb.sv
