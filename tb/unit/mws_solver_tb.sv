@@ -59,7 +59,7 @@ module mws_solver_tb;
   logic         sol_read = 1'b0;
   logic         sol_seam = 1'b0;
   logic [5:0]   sol_row = '0;
-  logic [239:0] sol_rdata;
+  logic [47:0]  sol_rdata;
 
   logic         running;
   logic [1:0]   seam_state_ready;
@@ -363,30 +363,64 @@ module mws_solver_tb;
   int solve_index;
   int worst_cycles;
 
-  task automatic check_solution(input logic seam);
-    logic [8:0] stored;
-    logic [8:0] outliers;
-    int         mismatches;
+  // Read port capture
+  logic [239:0] read_rows [ROWS];
+  int           vertices_seen [ROWS];
+  logic [6:0]   read_history [7];
+
+  // read_history[k] holds the valid bit and row of the read that the solver
+  // took k edges ago. Vertex i of that row is on sol_rdata before the edge at
+  // which k = 2 + i.
+  initial begin
+    for (int age = 0; age < 7; age++) begin
+      read_history[age] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int age = 2; age <= 6; age++) begin
+      if (read_history[age][6]) begin
+        read_rows[read_history[age][5:0]][48*(age-2) +: 48] = sol_rdata;
+        vertices_seen[read_history[age][5:0]]++;
+      end
+    end
+    for (int age = 6; age > 1; age--) begin
+      read_history[age] = read_history[age-1];
+    end
+    read_history[1] = {sol_read, sol_row};
+  end
+
+  task automatic check_solution(input logic seam, input logic [8:0] stored,
+                                input logic [8:0] outliers);
+    int mismatches;
     mismatches = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      read_rows[row]     = 'x;
+      vertices_seen[row] = 0;
+    end
+
+    // Rows are read at the fastest rate that the port allows, one every five
+    // cycles, with a longer gap after every odd row.
     for (int row = 0; row < ROWS; row++) begin
       sol_read <= 1'b1;
       sol_seam <= seam;
       sol_row  <= 6'(row);
       @(posedge clk);
       sol_read <= 1'b0;
-      @(posedge clk);
-      @(negedge clk);
-      if (sol_rdata !== grids[ROWS*solve_index + row]) begin
+      repeat (4 + row % 2) @(posedge clk);
+    end
+    repeat (8) @(posedge clk);
+
+    for (int row = 0; row < ROWS; row++) begin
+      if (vertices_seen[row] != 5 || read_rows[row] !== grids[ROWS*solve_index + row]) begin
         if (mismatches < 4) begin
-          $display("solve %0d row %0d: got %h", solve_index, row, sol_rdata);
+          $display("solve %0d row %0d: got %h (%0d vertices)", solve_index, row, read_rows[row],
+                   vertices_seen[row]);
           $display("solve %0d row %0d: exp %h", solve_index, row, grids[ROWS*solve_index + row]);
         end
         mismatches++;
       end
-      @(posedge clk);
     end
-    stored   = seam ? match_count_seam1 : match_count_seam0;
-    outliers = seam ? outlier_count_seam1 : outlier_count_seam0;
     if (32'(stored) !== counts[2*solve_index] || 32'(outliers) !== counts[2*solve_index + 1]) begin
       $display("solve %0d counts: got %0d %0d, exp %0d %0d", solve_index, stored, outliers,
                counts[2*solve_index], counts[2*solve_index + 1]);
@@ -459,11 +493,17 @@ module mws_solver_tb;
         expected_band  = 1'b0;
         band_count     = 0;
       end
+      // The counts are taken with solve_done, because the next list of the
+      // seam can end while its rows are being read.
       if (solve_done) begin
-        logic seam;
-        seam = solve_done_seam;
+        logic       seam;
+        logic [8:0] stored;
+        logic [8:0] outliers;
+        seam     = solve_done_seam;
+        stored   = seam ? match_count_seam1 : match_count_seam0;
+        outliers = seam ? outlier_count_seam1 : outlier_count_seam0;
         repeat (4) @(posedge clk);
-        check_solution(seam);
+        check_solution(seam, stored, outliers);
         if (pause_after_lists != 0 && solve_index == pause_after_lists) begin
           core_reset();
           start_block();

@@ -3,16 +3,17 @@
 # run_solver.sh  builds and runs the solver unit testbench
 # ===========================================================================
 #
-# Usage, from anywhere in the checkout:  tb/unit/run_solver.sh
+# Usage, from anywhere in the checkout:  tb/unit/run_solver.sh [BUILD_FOLDER]
 
 set -u
 
 cd "$(dirname "$0")/../.."
 
-build=build/solver/unit
+build=${1:-build/solver/unit}
 mkdir -p "$build"
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --x-assign unique --x-initial unique \
        --top-module mws_solver_tb -f tb/unit/mws_solver_tb.f -Mdir "$build/obj" \
        -o mws_solver_tb -j 4 > "$build/build.log" 2>&1; then
   grep -m 20 '%Error' "$build/build.log"
@@ -40,7 +41,8 @@ for run in "${runs[@]}"; do
   set -- $run
   case_name=$1
   shift
-  log="$build/${case_name}${*// /}.log"
+  options="$*"
+  log="$build/${case_name}${options// /}.log"
   "$build/obj/mws_solver_tb" "+case=tests/cases/$case_name" "$@" > "$log" 2>&1
   if [ "$(grep -c '^BENCH PASS' "$log")" = 1 ] && ! grep -q '^BENCH FAIL' "$log"; then
     passed=$((passed + 1))
