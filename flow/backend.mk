@@ -10,10 +10,11 @@ ROUTE_SETUP_BAR_PS ?= -50
 
 export ROUTE_SETUP_BAR_PS
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 
 cts:   $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+eco:   $(FLOW_DIR)/eco.odb
 final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
 gds:   $(FINAL_DIR)/$(DESIGN_TOP).gds
 
@@ -30,12 +31,17 @@ $(FLOW_DIR)/route.odb: private THREADS = $(BACKEND_THREADS)
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/corners.tcl
 	$(LAYOUT_CMD) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
 
+# Timing repair on the routed wires, with the touched nets routed again
+$(FLOW_DIR)/eco.odb: private THREADS = $(BACKEND_THREADS)
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/corners.tcl
+	$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
+
 # ---------------------------------------------------------------------------
 # Final database, netlist and parasitics
 # ---------------------------------------------------------------------------
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).v &: \
-    $(FLOW_DIR)/route.odb flow/final.tcl flow/corners.tcl
+    $(FLOW_DIR)/eco.odb flow/final.tcl flow/corners.tcl
 	mkdir -p $(FINAL_DIR)
 	$(LAYOUT_CMD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 

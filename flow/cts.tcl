@@ -46,6 +46,12 @@ foreach inst [$block getInsts] {
 # platform's default of 51 ohm/um would overbuild the trunk.
 set_wire_rc -clock -layer M5
 
+# The specification bounds clock slew at 60 ps at TT. Wires long enough to
+# set the slew on their own give nearly the same slew at SS, so the tree
+# aims at 55 ps at SS.
+set clock_slew_ps 55
+set_max_transition $clock_slew_ps -clock_path [all_clocks]
+
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -127,6 +133,42 @@ foreach {inst net} $sram_clocks {
 puts "SRAM clock pins on leaf buffers of their own: $hung"
 
 global_connect
+
+# The SRAM buffers load nets that the tree sized without them, and a few of
+# the tree's own nets behind clock gates span long wires. The driver of
+# each clock net over the slew aim is sized up one step, until none is left.
+set_propagated_clock [all_clocks]
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^(clkbuf_|sram_clock_|cfg_clk_delay)} [[$driver getInst] getName]]} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set index [lsearch $clock_buffers [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $clock_buffers] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers [expr {$index + 1}]]]
+      incr sized
+    }
+  }
+  puts "Clock slew round $round: [dict size $drivers] drivers over $clock_slew_ps ps, $sized sized up"
+  if {$sized == 0} {
+    break
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Balance of the two trees

@@ -1,5 +1,5 @@
 # ===========================================================================
-# final.tcl  final database, netlist, parasitics and timing of mws_top
+# final.tcl  fill, final database, parasitics and timing of mws_top
 # ===========================================================================
 
 set platform   $::env(PLATFORM_DIR)
@@ -10,12 +10,35 @@ set top        $::env(DESIGN_TOP)
 
 file mkdir $final_dir
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break
+# the spacing to the wires. Each threshold flavor has its own implant, so
+# every gap takes a filler of the flavor beside it.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced != 0} {
+  error "$unplaced instances are not placed"
+}
 
 # ---------------------------------------------------------------------------
 # Database, DEF and netlist
@@ -26,7 +49,7 @@ write_db  $final_dir/$top.odb
 write_def $final_dir/$top.def
 
 # Taps and fillers carry no logic and stay out of the netlist
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $final_dir/$top.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $final_dir/$top.v
 
 # ---------------------------------------------------------------------------
 # Parasitics
@@ -98,7 +121,6 @@ proc port_registers {net direction} {
 
 # Clock arrival at each port register, midway between early and late, to
 # compare with the mean arrival over all registers of its clock
-set block [ord::get_db_block]
 set registers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

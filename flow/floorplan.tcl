@@ -26,6 +26,15 @@ read_sdc $::env(FUNC_SDC)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The scan bypass of each reset synchronizer is built from kit cells, so
+# that scan_mode = 0 blocks the raw reset at a pin of its own. Repair must
+# neither resize nor restructure them into the logic they drive.
+set bypass_cells [get_cells -hierarchical {*u_invert_reset *u_invert_scan *u_bypass_port *u_bypass_core}]
+if {[llength $bypass_cells] != 8} {
+  error "[llength $bypass_cells] reset bypass cells found, 8 expected"
+}
+set_dont_touch $bypass_cells
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------

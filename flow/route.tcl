@@ -1,5 +1,5 @@
 # ===========================================================================
-# route.tcl  global and detailed routing and fill of mws_top
+# route.tcl  global and detailed routing of mws_top
 # ===========================================================================
 
 set platform   $::env(PLATFORM_DIR)
@@ -116,19 +116,36 @@ if {$global_setup < $setup_bar} {
 
 # The router writes one marker for every violation it leaves, opens
 # included
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "the router wrote no violation report"
+  }
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
 file delete -force $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_TOOL_OPTIONS)
-if {![file exists $report_dir/route_drc.rpt]} {
-  error "the router wrote no violation report"
+set violations [route_violations $report_dir/route_drc.rpt]
+
+# A call that stops with its count no longer falling leaves its wires in
+# place, and a further call goes on from them. On this block the second
+# call took the 41 violations left over the seam 0 solution SRAM to none.
+set calls 1
+while {$violations != 0 && $calls < 3} {
+  puts "Router violations after call $calls: $violations, routing again"
+  file delete -force $report_dir/route_drc.rpt
+  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_TOOL_OPTIONS)
+  set violations [route_violations $report_dir/route_drc.rpt]
+  incr calls
 }
-set violations 0
-set channel [open $report_dir/route_drc.rpt]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr violations
-  }
-}
-close $channel
 puts "Router violations after detailed route: $violations"
 if {$violations != 0} {
   # Kept apart for inspection, so that no later stage takes it up
@@ -145,26 +162,6 @@ if {![string is integer -strict $antennas]} {
 }
 if {$antennas != 0} {
   error "$antennas antenna violations after detailed route"
-}
-
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-# Plain fillers only, because decap cells placed after routing can break
-# the spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement
-
-set unplaced 0
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-}
-if {$unplaced != 0} {
-  error "$unplaced instances are not placed"
 }
 
 # ---------------------------------------------------------------------------

@@ -141,10 +141,42 @@ puts "Scan flops: [llength $core_flops] on core_clk, [llength $cfg_flops] on cfg
 # Chains by location
 # ---------------------------------------------------------------------------
 
-# Each chain ends on the core_clk flop nearest to its scan output. The
-# output keeps a 300 ps budget in func, which a flop 500 um away misses, and
-# the long wire back to the west edge then lies on a path that only shift
-# uses.
+# Each chain starts on the core_clk flop nearest to its scan input and ends
+# on the one nearest to its scan output. The ports keep a 300 ps budget in
+# func, which a flop 500 um away misses, and the long wires between the
+# west edge and the chain's slab then lie on flop-to-flop paths with the
+# whole period. Synchronizer flops are left out, because a scan port on
+# one would count as a second source or load of the synchronizer.
+proc scan_flop_nearest {port flops} {
+  set pin [[$::block findBTerm $port] getBBox]
+  set pin_point [list {} [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $::dbu}] \
+                         [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $::dbu}]]
+  set best_distance Inf
+  set best_index -1
+  set index 0
+  foreach flop $flops {
+    if {![string match *reset_sync* [lindex $flop 0]]} {
+      set distance [scan_distance $pin_point $flop]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_index    $index
+      }
+    }
+    incr index
+  }
+  if {$best_index < 0} {
+    error "scan_stitch: no flop found for $port"
+  }
+  return $best_index
+}
+
+set start_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set best_index [scan_flop_nearest "scan_in\[$chain\]" $core_flops]
+  lappend start_flops [lindex $core_flops $best_index]
+  set core_flops [lreplace $core_flops $best_index $best_index]
+}
+
 set end_flops {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
@@ -175,7 +207,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # The cfg_clk flops sit in the control region at the west end, so chain 0
 # takes them all, between core_clk flops. Every chain then starts and ends on
 # core_clk, which the shift constraints time the scan ports against.
-set core_share [expr {[lindex $chain_sizes 0] - [llength $cfg_flops] - 1}]
+set core_share [expr {[lindex $chain_sizes 0] - [llength $cfg_flops] - 2}]
 if {$core_share < 1} {
   error "scan_stitch: [llength $cfg_flops] cfg_clk flops leave chain 0 no core_clk flop at each end"
 }
@@ -185,7 +217,7 @@ set core_mid [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) 
 set start 0
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set size [expr {$chain == 0 ? $core_share : [lindex $chain_sizes $chain] - 1}]
+  set size [expr {$chain == 0 ? $core_share : [lindex $chain_sizes $chain] - 2}]
   set slab [lrange $core_flops $start [expr {$start + $size - 1}]]
   incr start $size
 
@@ -197,6 +229,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lset chains $chain [linsert [lindex $chains $chain] end [lindex $end_flops $chain]]
+  lset chains $chain [linsert [lindex $chains $chain] 0 [lindex $start_flops $chain]]
 }
 
 # cfg_clk segment of chain 0, spliced in where it adds the least wire, in

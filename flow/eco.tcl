@@ -1,0 +1,191 @@
+# ===========================================================================
+# eco.tcl  timing repair on the routed database of mws_top
+# ===========================================================================
+
+set platform   $::env(PLATFORM_DIR)
+set flow_dir   $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+
+read_db $flow_dir/route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+source $::env(LAYOUT_SETTINGS)
+
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* *_ASAP7_75t_SL}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+proc worst_slack {side} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 2]
+  set slack [lindex $text end]
+  if {![string is double -strict $slack]} {
+    error "no worst slack in '$text'"
+  }
+  return $slack
+}
+
+proc write_slack {file mode} {
+  set channel [open $file $mode]
+  foreach side {max min} {
+    with_output_to_variable text [list report_worst_slack -$side -digits 1]
+    puts $channel [string trim $text]
+    with_output_to_variable text [list report_tns -$side -digits 1]
+    puts $channel [string trim $text]
+  }
+  close $channel
+}
+
+# ---------------------------------------------------------------------------
+# Slack on the routed wires
+# ---------------------------------------------------------------------------
+
+set rules $platform/rcx_patterns.rules
+if {![file exists $rules]} {
+  error "extraction rules $rules not found"
+}
+extract_parasitics -for_timing -ext_model_file $rules
+write_slack $report_dir/eco_slack.txt w
+
+set setup_before [worst_slack max]
+set hold_before  [worst_slack min]
+puts [format "Routed: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+
+# A routed database that meets timing passes unchanged
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+  puts "ECO: nothing to repair"
+  write_db  $flow_dir/eco.odb
+  write_def $flow_dir/eco.def
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Each net's pins and each cell's master and place before the repair, so
+# that only what the repair touched is routed again
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Cells that the repair left alone are locked while the new and resized
+# ones are legalized, so that only those move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# Wires of every net whose pins changed, or whose cells changed or moved,
+# are taken up and routed anew
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: wires of $touched nets taken up"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ---------------------------------------------------------------------------
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    error "the router wrote no violation report"
+  }
+  set count 0
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+set calls 0
+set violations -1
+while {$violations != 0 && $calls < 3} {
+  file delete -force $report_dir/eco_drc.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_TOOL_OPTIONS)
+  set violations [route_violations $report_dir/eco_drc.rpt]
+  incr calls
+  puts "Router violations after ECO call $calls: $violations"
+}
+if {$violations != 0} {
+  error "$violations router violations after the ECO route"
+}
+
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+if {![string is integer -strict $antennas] || $antennas != 0} {
+  error "antenna check after the ECO route: '$antennas'"
+}
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $rules
+write_slack $report_dir/eco_slack.txt a
+puts [format "ECO: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps" \
+  $setup_before [worst_slack max] $hold_before [worst_slack min]]
+
+write_db  $flow_dir/eco.odb
+write_def $flow_dir/eco.def
