@@ -9,14 +9,13 @@ Lisboa-MWS Design Review Record
 1. Findings
 ===========
 
-The plan was reviewed against the requirements by readers who had no part in
-it. Each finding below is a case that fails on the plan as it stood, with its
-severity, the fix now in the specification (doc/plan.rst) and the test or run
-that covers it. Runs are those of the verification plan
-(doc/verification.rst, section 4). DR-1 to DR-13 come from the first review,
-and DR-14 to DR-17 from a second reading of the same plan. DR-18 to DR-20 come
-from the review of the later change that filters each row in its line-buffer
-pair and sends the solution one vertex a cycle.
+Each finding below is a case that fails on the plan as it stood, with its
+severity, the fix now in the specification and the test or run that covers
+it. Runs are those of Lisboa-MWS Verification Plan, section 4. DR-1 to DR-13
+come from the first review, and DR-14 to DR-17 from a second reading of the
+same plan. DR-18 to DR-20 come from the review of the later change that
+filters each row in its line-buffer pair and sends the solution one vertex a
+cycle.
 
 .. list-table::
    :header-rows: 1

@@ -11,7 +11,8 @@ Lisboa-MWS Integration Notes
 
 ``mws_top`` is one flat hardened level in ASAP7. It sits in a strip between
 the dewarp engine to the north and the NoC bridge to the south. Its ports are
-specified in doc/interface.rst, section 1, and its function in doc/plan.rst.
+specified in Lisboa-MWS Ports and Registers, section 1, and its function in
+the specification, Lisboa-MWS Mesh-Warp Seam Stitcher.
 Signals and the block's power grid use M1 to M7. M8 and M9 are left free for
 the chip's straps, and the block's supply pins are its M7 straps (VDD and
 VSS).
@@ -65,7 +66,7 @@ Both resets are active low and may be asserted and released at any time.
 Each is synchronized inside the block in assertion and release, so a reset
 takes effect at the third edge of its clock and must be held for at least
 four cycles. After core_rst_n, software must write CTRL.START in the idle
-gap between frames before the block takes data (doc/plan.rst, section 5.1).
+gap between frames before the block takes data (specification, section 5.1).
 
 4. Software Sequence
 ====================
@@ -86,7 +87,9 @@ repeated.
 
 scan_mode and scan_en are held at 0 in functional mode. In mode ``shift``
 both clocks run at 200 MHz, scan_mode and scan_en are held at 1, and 16
-chains of 1,043 or 1,044 flops shift from scan_in[i] to scan_out[i]. The
+chains of 1,199 or 1,200 flops shift from scan_in[i] to scan_out[i]. The
 chains invert between flops, because the ASAP7 scan flop has only an
 inverted output. scan_mode makes each reset synchronizer pass its reset port
-straight through and holds every SRAM chip enable low.
+straight through and holds every SRAM chip enable low. Logic behind a closed
+clock gate then resets from the second edge of the reset, so the four-cycle
+minimum applies in scan mode too.

@@ -66,8 +66,8 @@ stalled by m_pix_tready or a band waits for its solve.
 2.2 Match input
 ---------------
 
-Match beats are taken as described in the specification (doc/plan.rst,
-sections 5.2 and 5.3). After the tlast beat of a list, tready stays low for at
+Match beats are taken as described in the specification (Lisboa-MWS
+Mesh-Warp Seam Stitcher, sections 5.2 and 5.3). After the tlast beat of a list, tready stays low for at
 least one cycle, and rises again when the next seam is IDLE. Nonzero reserved
 bits 63:53, or a tuser[0] that differs from the expected seam, raise
 PROTOCOL_ERROR. The beat is still taken as the expected seam's.

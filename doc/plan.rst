@@ -115,7 +115,7 @@ synchronous reset, because no ASAP7 scan flop has an asynchronous one. A reset
 must be held low for at least four cycles of its clock.
 
 A reset of one domain alone leaves the other running. Its effects on every
-port and register are given in doc/interface.rst, section 5.
+port and register are given in Lisboa-MWS Ports and Registers, section 5.
 
 3.3 Modes
 ---------
@@ -132,7 +132,11 @@ the early output at each clock gate (section 3.2) lags the logic's reset by
 one cycle. Logic behind a closed gate is then reset from the second edge of
 the reset, which the four-cycle minimum covers. scan_en drives the test enable
 of every clock gate. A chain never crosses from one clock to the other without
-a lockup latch, and never ends on the first stage of a reset synchronizer.
+a lockup latch, and never starts or ends on the first stage of a reset
+synchronizer. The chains are stitched by location over slabs of the strip
+from west to east. Each starts and ends on a flop beside its scan ports at
+the west edge, so the long wires out to its slab and back lie between two
+flops, which have the whole period, and not behind a port budget.
 
 4. Data Formats
 ===============
@@ -472,7 +476,7 @@ filter registers each lane's two taps in one stage and forms
 fit one cycle together. The sampler only chooses and combines the top and
 bottom rows, so only four 30-bit samples a view travel to the warp region. The
 solution rows reach the warp one vertex a cycle over a 48-bit bus for the same
-reason (runs/route_global.rst). The clock enters on the west edge and runs
+reason (run record Global Route of mws_top). The clock enters on the west edge and runs
 500 um along the strip, so the tree is a trunk along the strip with the port
 registers balanced to the mean arrival. Signals and the block's power grid use
 M1 to M7, the supply pins are M7 straps, and M8 and M9 are left to the chip.
