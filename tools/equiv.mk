@@ -2,8 +2,8 @@
 # equiv.mk  eqcheck of the last layout netlist against the RTL
 # ===========================================================================
 
-# Moves to the routed netlist once routing is part of the flow
-EQUIV_NETLIST ?= $(FLOW_DIR)/place.v
+# The routed netlist, as the final stage writes it
+EQUIV_NETLIST ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
 EQUIV_DIR     ?= build/equiv
 EQUIV_THREADS ?= 8
 EQUIV_WALL_S  ?= 600
