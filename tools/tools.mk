@@ -23,6 +23,14 @@ CTS_TOOL_OPTIONS = -max_skew 25 -no_inverters
 
 export CTS_TOOL_OPTIONS
 
+# The layout tool's design repair leaves the nets of ports under case
+# analysis unbuffered unless told. scan_en and scan_mode are such ports in
+# func, and their branches broke the slew limit at sign-off (54 SE pins at
+# up to 415 ps against 320).
+REPAIR_DESIGN_TOOL_OPTIONS = -case_ports
+
+export REPAIR_DESIGN_TOOL_OPTIONS
+
 # With a time limit, the layout tool's router spends the time on new starts
 # where its count of violations falls slowly, instead of giving up
 DETAILED_ROUTE_TOOL_OPTIONS = -droute_time_limit 1500
