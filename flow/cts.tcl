@@ -219,7 +219,7 @@ estimate_parasitics -placement
 
 report_clock_latency -digits 1 > $report_dir/cts_latency_before_repair.txt
 
-repair_design
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
@@ -229,7 +229,7 @@ check_placement
 # repaired once more on the legal placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
-repair_design
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
 check_placement

@@ -51,12 +51,28 @@ if {![file exists $rules]} {
 extract_parasitics -for_timing -ext_model_file $rules
 write_slack $report_dir/eco_slack.txt w
 
+# Slew, capacitance and fanout misses on the routed wires. Long nets such
+# as scan_en's branches come out slower than their estimates.
+proc drv_count {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow}
+  return [regexp -all {\(VIOLATED\)} $text]
+}
+
+# The sign-off command times the slow corner at maximum RC and the fast one
+# at minimum RC, where this extraction has one set of rules. On this block
+# its setup came out up to 14 ps below the figure here, so the repair keeps
+# margins beyond that.
+set setup_margin 15
+set hold_margin  10
+
 set setup_before [worst_slack max]
 set hold_before  [worst_slack min]
-puts [format "Routed: setup WNS %.1f ps, hold WNS %.1f ps" $setup_before $hold_before]
+set drv_before   [drv_count]
+puts [format "Routed: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout misses" \
+  $setup_before $hold_before $drv_before]
 
-# A routed database that meets timing passes unchanged
-if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+# A routed database that meets timing with its margins passes unchanged
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $drv_before == 0} {
   puts "ECO: nothing to repair"
   write_db  $flow_dir/eco.odb
   write_def $flow_dir/eco.def
@@ -93,8 +109,9 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move
@@ -184,8 +201,8 @@ if {![string is integer -strict $antennas] || $antennas != 0} {
 
 extract_parasitics -for_timing -ext_model_file $rules
 write_slack $report_dir/eco_slack.txt a
-puts [format "ECO: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps" \
-  $setup_before [worst_slack max] $hold_before [worst_slack min]]
+puts [format "ECO: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, misses %d to %d" \
+  $setup_before [worst_slack max] $hold_before [worst_slack min] $drv_before [drv_count]]
 
 write_db  $flow_dir/eco.odb
 write_def $flow_dir/eco.def

@@ -84,10 +84,12 @@ source flow/scan_stitch.tcl
 
 # The functional case analysis holds the scan controls constant, which
 # keeps design repair off their nets. They are freed for the repair, so
-# that each gets the buffer tree that shift needs.
+# that each gets the buffer tree that shift needs. Every repair of the
+# flow keeps 15% of the slew limit in hand, because branches of scan_en
+# came out over the limit on the routed wires while their estimates met it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup
 detailed_placement

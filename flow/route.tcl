@@ -63,7 +63,7 @@ report_tns -min -digits 1         >> $report_dir/route_global_slack.txt
 # Repair on the global routes' wires, with the routes of the changed nets
 # brought up to date at the end
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement

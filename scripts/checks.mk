@@ -6,9 +6,8 @@ CHECK_DIR       := build/checks
 
 # The routed layout once it exists, the placed one before
 CHECK_LAYOUT    ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).odb) $(FLOW_DIR)/place.odb)
-POWER_SPEF      ?= $(if $(findstring /final/,$(CHECK_LAYOUT)),$(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).spef))
 
-export CHECK_LAYOUT POWER_SPEF
+export CHECK_LAYOUT
 
 # Each check prints its own lines and figures from its log
 CHECK_LINES     := grep -E '^(FIGURE|power|gating|threshold|Error|\[ERROR)'
@@ -60,24 +59,50 @@ check-reset-x-bad:
 POWER_DIR       := $(CHECK_DIR)/power
 POWER_RUNS      := workload half idle
 POWER_FILES     ?= tb/mws_tb.f
-BENCH_FILES     := $(POWER_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+BENCH_FILES     := $(POWER_FILES) $(wildcard tb/*.sv tb/models/*.sv tb/power/*.sv)
 
-$(POWER_DIR)/%.activity: $(RTL_FILES) $(BENCH_FILES) scripts/power_activity.py
-	python3 scripts/power_activity.py $* --sim "$(SIM_CMD)" --dump-arrays "$(SIM_DUMP_ARRAYS)" \
-	    --files $(POWER_FILES) --out $(POWER_DIR)
+# Only the routed design counts, so a missing file fails the check
+POWER_NETLIST   ?= $(FLOW_DIR)/final/$(DESIGN_TOP).v
+POWER_LAYOUT    ?= $(FLOW_DIR)/final/$(DESIGN_TOP).odb
+POWER_SPEF      ?= $(FLOW_DIR)/final/$(DESIGN_TOP).spef
+POWER_REPORT     = POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR) \
+                     $(LAYOUT_CMD) scripts/power_report.tcl
+
+# The netlist takes its cells from the typical Liberty functions, the
+# testbench's model of the clock gate, and SRAM models of its own. The
+# netlist is no prerequisite, so that a check never starts the layout flow.
+# The list holds its date instead and is rewritten only when that changes.
+.PHONY: power-netlist
+
+power-netlist:
+	@test -f $(POWER_NETLIST) || { echo "power: $(POWER_NETLIST) does not exist"; exit 1; }
+
+$(POWER_DIR)/netlist.f: power-netlist $(POWER_FILES) $(CHECK_DIR)/reset_x/cells.v
+	mkdir -p $(@D)
+	printf '// %s\n' "$$(date -r $(POWER_NETLIST) -u +%FT%T)" > $@.new
+	printf '%s\n' $(POWER_NETLIST) $(CHECK_DIR)/reset_x/cells.v tb/models/ICGx1_ASAP7_75t_L.sv \
+	    tb/power/fakeram_256x128.sv tb/power/fakeram7_64x256.sv tb/power/fakeram_256x64.sv >> $@.new
+	grep '^tb/' $(POWER_FILES) | grep -v '^tb/models/' >> $@.new
+	echo tb/power/mws_power_window.sv >> $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+$(POWER_DIR)/%.window: $(POWER_DIR)/netlist.f $(RTL_FILES) $(BENCH_FILES) scripts/power_activity.py
+	python3 scripts/power_activity.py $* --sim "$(SIM_CMD)" --gate-sim "$(GATE_SIM_CMD)" \
+	    --files $(POWER_FILES) --netlist-files $< --netlist $(POWER_NETLIST) --out $(POWER_DIR)
 
 # One simulation at a time, each on the threads that the command sets
 .NOTPARALLEL: check-power
 
-check-power: $(POWER_RUNS:%=$(POWER_DIR)/%.activity)
-	POWER_LAYOUT=$(CHECK_LAYOUT) POWER_ACTIVITY=$(POWER_DIR) \
-	    $(LAYOUT_CMD) scripts/power_report.tcl > $(POWER_DIR)/report.log 2>&1; \
+check-power: power-netlist $(POWER_RUNS:%=$(POWER_DIR)/%.window)
+	$(POWER_REPORT) > $(POWER_DIR)/report.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(POWER_DIR)/report.log; exit $$status
 
-check-power-bad: $(POWER_DIR)/workload.activity
-	! POWER_LAYOUT=$(CHECK_LAYOUT) POWER_ACTIVITY=$(POWER_DIR) POWER_LOADS=tests/cases/power_bad/loads.txt \
-	    $(LAYOUT_CMD) scripts/power_report.tcl > $(POWER_DIR)/bad.log 2>&1
+check-power-bad: power-netlist $(POWER_DIR)/workload.window
+	! POWER_LOADS=tests/cases/power_bad/loads.txt $(POWER_REPORT) > $(POWER_DIR)/bad.log 2>&1
 	grep -q '^power: idle is 100.0% of full load' $(POWER_DIR)/bad.log
+	! POWER_LOADS=tests/cases/power_bad/clocks.txt $(POWER_REPORT) > $(POWER_DIR)/bad_nets.log 2>&1
+	grep -q '^power: only 0.00% of the nets were found in tests/cases/power_bad/clocks.vcd' $(POWER_DIR)/bad_nets.log
 
 # ---------------------------------------------------------------------------
 # Clock gating and threshold share
@@ -104,3 +129,17 @@ check-threshold-bad:
 	! CHECK_LAYOUT=tests/cases/cells_bad/cells_bad.def \
 	    $(LAYOUT_CMD) scripts/threshold_cells.tcl > $(CHECK_DIR)/threshold_bad.log 2>&1
 	grep -q '^FIGURE slvt_cells_pct 60.0$$' $(CHECK_DIR)/threshold_bad.log
+
+# ---------------------------------------------------------------------------
+# Final slack
+# ---------------------------------------------------------------------------
+
+.PHONY: check-slack check-slack-bad
+
+check-slack:
+	python3 scripts/check_slack.py $(FLOW_DIR)/reports/final_slack.txt
+
+check-slack-bad:
+	! python3 scripts/check_slack.py tests/cases/slack_bad/final_slack.txt \
+	    --pending tests/cases/slack_bad/pending > $(CHECK_DIR)/slack_bad.log 2>&1
+	grep -q '^Error: setup misses by 12.5 ps' $(CHECK_DIR)/slack_bad.log

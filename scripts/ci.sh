@@ -40,8 +40,15 @@ check model      python3 model/test_model.py
 check function   signoff run signoff/mws_top.toml --only lock,design,bench,coverage,mutants \
                    --out "$CI_DIR/function" -j "$JOBS"
 
+unit_benches() {
+    bash tb/unit/run_regs.sh "$CI_DIR/units/regs" &&
+    bash tb/unit/run_solver.sh "$CI_DIR/units/solver" &&
+    bash tb/unit/run_warp.sh "$CI_DIR/units/warp"
+}
+check units      unit_benches
+
 # ---------------------------------------------------------------------------
-# Full-size flow, as far as it goes
+# Full-size flow to the GDS
 # ---------------------------------------------------------------------------
 
 check flow       make place picture cts
@@ -66,6 +73,9 @@ route_as_far_as_it_goes() {
     return 1
 }
 check route      route_as_far_as_it_goes
+check final      make final gds
+check slack      make check-slack
+check bad_slack  make check-slack-bad
 check floorplan  python3 scripts/check_floorplan.py build/flow/place.def
 check bad_floorplan make check-floorplan-bad
 check early      signoff run signoff/mws_top.toml --early build/flow/place.def \

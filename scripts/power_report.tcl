@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set layout       $::env(POWER_LAYOUT)
+set spef         $::env(POWER_SPEF)
 set activity_dir $::env(POWER_ACTIVITY)
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
 
@@ -10,26 +11,20 @@ set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
 set idle_limit_pct 15.0
 set half_limit_pct 60.0
 
+# Least share of the layout's nets that must take their activity from a dump
+set net_limit_pct  99.0
+
 # ---------------------------------------------------------------------------
-# Layout and typical corner
+# Routed layout, parasitics and typical corner
 # ---------------------------------------------------------------------------
 
-if {![file exists $layout]} {
-  puts "power: $layout does not exist"
-  exit 1
-}
-if {[file extension $layout] eq ".def"} {
-  read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-  foreach macro $::env(MACROS) {
-    read_lef $::env(PLATFORM_DIR)/lef/$macro.lef
+foreach file [list $layout $spef] {
+  if {![file exists $file]} {
+    puts "power: $file does not exist"
+    exit 1
   }
-  read_def $layout
-} else {
-  read_db $layout
 }
+read_db $layout
 
 foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_TT_nldm_211120.lib.gz
@@ -43,111 +38,75 @@ foreach macro $::env(MACROS) {
 }
 
 read_sdc $::env(FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Extracted parasitics once the layout is routed, placement estimates before
-if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+set_propagated_clock [all_clocks]
+read_spef $spef
 
 # ---------------------------------------------------------------------------
-# Pins that simulation names
+# Share of nets read from the dump
 # ---------------------------------------------------------------------------
 
-# Register outputs carry the name of the register bit, which synthesis
-# keeps with a suffix such as $_DFF_P_. Clock gates and SRAMs keep their
-# instance path, so their outputs are found as INSTANCE.PIN.
-set registers {}
-foreach cell [all_registers -cells -edge_triggered] {
-  if {[regexp {^(SDF|DFF|ASYNC_DFF)} [get_property $cell ref_name]]} {
-    lappend registers $cell
-  }
-}
-set kept [get_cells -filter "ref_name =~ ICG*" *]
-foreach macro $::env(MACROS) {
-  set kept [concat $kept [get_cells -filter "ref_name == $macro" *]]
-}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {core_clk cfg_clk}} {
-    lappend inputs $port
-  }
-}
+set net_count [llength [get_nets *]]
 
-proc annotate {file} {
-  global registers kept inputs
-  set handle [open $file]
-  while {[gets $handle line] >= 0} {
-    if {[string index $line 0] ne "#"} {
-      set bits([lindex $line 0]) [lrange $line 1 2]
-    }
-  }
-  close $handle
-
-  set found 0
-  set missing 0
-  set other_pins 0
-  foreach cell $registers {
-    regsub {\$_[A-Z0-9_]+_$} [get_full_name $cell] "" key
-    if {![info exists bits($key)]} {
-      incr missing
+# A net counts as missed when none of its pins or ports took an activity
+# from the dump. Only the pins that the report lists as unannotated are
+# looked at, because they are few when the dump fits the layout.
+proc dumped_net_pct {} {
+  global net_count
+  sta::redirect_string_begin
+  report_activity_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set listing 0
+  set counted 0
+  set missed_pins [dict create]
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
       continue
     }
-    lassign $bits($key) activity duty
-    incr found
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set pin_duty $duty
-      if {[get_property $pin lib_pin_name] eq "QN"} {
-        set pin_duty [expr {1.0 - $duty}]
-      }
-      set_power_activity -pins $pin -activity $activity -duty $pin_duty -clock core_clk
-    }
-  }
-  foreach cell $kept {
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-      set key [get_full_name $cell].[get_property $pin lib_pin_name]
-      if {[info exists bits($key)]} {
-        lassign $bits($key) activity duty
-        set_power_activity -pins $pin -activity $activity -duty $duty -clock core_clk
-        incr other_pins
-      }
-    }
-  }
-  foreach port $inputs {
-    set key [get_full_name $port]
-    if {[info exists bits($key)]} {
-      lassign $bits($key) activity duty
-      set_power_activity -input_ports $port -activity $activity -duty $duty -clock core_clk
-      incr other_pins
-    }
-  }
-  return [list $found $missing $other_pins]
-}
-
-# Share of pins whose activity comes from simulation
-proc annotated_pct {} {
-  sta::redirect_string_begin
-  report_activity_annotation
-  set text [sta::redirect_string_end]
-  set annotated 0
-  set total 0
-  foreach line [split [string trim $text] "\n"] {
-    if {![regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+    if {[string match "Unannotated pins:*" [string trim $line]]} {
+      set listing 1
+    } elseif {$listing} {
+      dict set missed_pins [lindex $line end] 1
+    } elseif {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+      incr counted $count
+    } else {
       puts "power: unparsed line of the annotation report: $line"
       exit 1
     }
-    incr total $count
-    if {$source ne "unannotated"} {
-      incr annotated $count
-    }
   }
-  if {$total == 0} {
+  if {$counted == 0} {
     puts "power: the annotation report counts no pin"
     exit 1
   }
-  return [expr {100.0 * $annotated / $total}]
+
+  set missed_nets 0
+  set seen [dict create]
+  foreach name [dict keys $missed_pins] {
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+      puts "power: the annotation report names $name, which the layout lacks"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+      continue
+    }
+    dict set seen [get_full_name $net] 1
+    set members [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
+    set annotated 0
+    foreach member $members {
+      if {![dict exists $missed_pins [get_full_name $member]]} {
+        set annotated 1
+        break
+      }
+    }
+    if {!$annotated} {
+      incr missed_nets
+    }
+  }
+  return [expr {100.0 * ($net_count - $missed_nets) / $net_count}]
 }
 
 # ---------------------------------------------------------------------------
@@ -171,20 +130,39 @@ if {[lsort [dict keys $runs]] ne {full half idle}} {
   exit 1
 }
 
+# A run may also be given as the path of a dump
 foreach {load run} $runs {
-  set file $activity_dir/$run.activity
-  if {![file exists $file]} {
-    puts "power: $file does not exist"
+  if {[file extension $run] eq ".vcd"} {
+    set dump $run
+    set window_text "$run"
+  } else {
+    set dump $activity_dir/$run.vcd
+    set window $activity_dir/$run.window
+    if {![file exists $window]} {
+      puts "power: $window does not exist"
+      exit 1
+    }
+    set handle [open $window]
+    set window_text [string trim [read $handle]]
+    close $handle
+  }
+  if {![file exists $dump]} {
+    puts "power: $dump does not exist"
     exit 1
   }
-  set handle [open $file]
-  gets $handle header
-  close $handle
-  puts "power: $load load from [string range $header 2 end]"
-  lassign [annotate $file] found missing other_pins
-  set register_pct [expr {100.0 * $found / ([llength $registers] + 0.0)}]
-  if {$register_pct < 95.0} {
-    puts "power: only $found of [llength $registers] registers were found in the $run dump"
+  puts "power: $load load from $window_text"
+
+  # The previous load's activity is removed first, so that a net missing
+  # from this dump can't keep it. Every pin of a dumped net then takes the
+  # net's activity.
+  unset_power_activity -pins [concat [get_pins */*] [all_outputs]] -input_ports [all_inputs]
+  read_vcd -nets -scope mws_power_window/bench/dut $dump
+  set net_pct [dumped_net_pct]
+  puts [format "power: %s load, %.2f%% of %d nets annotated from the dump" \
+    $load $net_pct $net_count]
+  if {$net_pct < $net_limit_pct} {
+    puts [format "power: only %.2f%% of the nets were found in %s, at least %.0f%% needed" \
+      $net_pct $dump $net_limit_pct]
     exit 1
   }
 
@@ -199,12 +177,11 @@ foreach {load run} $runs {
   set macro_mw [expr {1000.0 * [lindex $groups 19]}]
   set pad_mw   [expr {1000.0 * [lindex $groups 23]}]
   set cell_mw($load) [expr {$total_mw - $macro_mw - $pad_mw}]
-  puts [format "power: %s load, %d of %d registers, %d gate, SRAM and port pins, %.2f%% of all pins annotated" \
-    $load $found [llength $registers] $other_pins [annotated_pct]]
-  puts [format "power: %s load, the rest propagated, SRAM macros %.3f mW left out" $load $macro_mw]
-  puts [format "power: %s load, sequential %.3f, combinational %.3f, clock %.3f mW" $load \
-    [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] [expr {1000.0 * [lindex $groups 15]}]]
+  puts [format "power: %s load, sequential %.3f, combinational %.3f, clock %.3f mW, SRAM macros %.3f mW left out" \
+    $load [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] \
+    [expr {1000.0 * [lindex $groups 15]}] $macro_mw]
   puts [format "FIGURE power_%s_mw %.3f" $load $cell_mw($load)]
+  puts [format "FIGURE power_%s_nets_pct %.2f" $load $net_pct]
 }
 
 # ---------------------------------------------------------------------------

@@ -108,11 +108,9 @@ from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "asynchronous outside pins; each reaches only the first stage of the mws_reset_sync of its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "cfg_rst_n"]
-modes  = ["shift"]
-reason = "scan_mode passes each reset around its synchronizer to the registers of its clock; the tester holds both inactive while the chains shift"
+# Shift only moves the chains and is not searched for crossings, so the
+# scan bypass of the synchronizers needs no entry there. The idle bench run
+# covers the reset in scan mode.
 
 # ---------------------------------------------------------------------------
 # Power

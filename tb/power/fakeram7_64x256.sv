@@ -1,0 +1,26 @@
+// ===========================================================================
+// fakeram7_64x256.sv  fakeram7_64x256 model for power simulation
+// ===========================================================================
+
+module fakeram7_64x256 (
+  input  logic           clk,
+  input  logic           ce_in,
+  input  logic           we_in,
+  input  logic [5:0]     addr_in,
+  input  logic [255:0]   wd_in,
+  output logic [255:0]   rd_out
+);
+
+  logic [255:0] memory [64];
+
+  // rd_out changes only on a read and holds through writes and idle
+  // cycles, as a macro's output latch does, so that no made-up value
+  // toggles the logic behind it.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+    else if (ce_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
