@@ -113,6 +113,10 @@ repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
+# Hold cells put on loaded nets drove them at up to 760 ps of slew, so the
+# limits are repaired once more behind them
+repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
+
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move
 set locked {}

@@ -140,6 +140,7 @@ check-slack:
 	python3 scripts/check_slack.py $(FLOW_DIR)/reports/final_slack.txt
 
 check-slack-bad:
+	mkdir -p $(CHECK_DIR)
 	! python3 scripts/check_slack.py tests/cases/slack_bad/final_slack.txt \
 	    --pending tests/cases/slack_bad/pending > $(CHECK_DIR)/slack_bad.log 2>&1
 	grep -q '^Error: setup misses by 12.5 ps' $(CHECK_DIR)/slack_bad.log
