@@ -53,9 +53,24 @@ write_slack $report_dir/eco_slack.txt w
 
 # Slew, capacitance and fanout misses on the routed wires. Long nets such
 # as scan_en's branches come out slower than their estimates.
+# The functional case analysis holds scan_en and scan_mode constant, which
+# hides their nets' slews from the report and from design repair, while
+# the sign-off command judges them (24 SE pins at up to 341 ps against
+# 320 when they were left out here). Both are freed while limits are
+# counted and repaired.
+set scan_controls [get_ports {scan_en scan_mode}]
+
 proc drv_count {} {
+  unset_case_analysis $::scan_controls
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow}
+  set_case_analysis 0 $::scan_controls
   return [regexp -all {\(VIOLATED\)} $text]
+}
+
+proc repair_limits {} {
+  unset_case_analysis $::scan_controls
+  repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
+  set_case_analysis 0 $::scan_controls
 }
 
 # The sign-off command times the slow corner at maximum RC and the fast one
@@ -109,13 +124,13 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
 # Hold cells put on loaded nets drove them at up to 760 ps of slew, so the
 # limits are repaired once more behind them
-repair_design -slew_margin 15 {*}$::env(REPAIR_DESIGN_TOOL_OPTIONS)
+repair_limits
 
 # Cells that the repair left alone are locked while the new and resized
 # ones are legalized, so that only those move
