@@ -10,7 +10,7 @@ Trial Detailed Route of mws_top
 ======
 
 The route stage stops at the global route while setup there is worse than
--50 ps (runs/route_global.rst). To learn what the detailed route and the
+-50 ps (Global Route of mws_top). To learn what the detailed route and the
 extraction give on this floorplan, one run lowered the bar
 (``make final ROUTE_SETUP_BAR_PS=-200``, 2026-12-22). It entered detailed
 routing with setup at -155.2 ps, hold at +10.1 ps and no global overflow.

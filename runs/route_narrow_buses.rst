@@ -9,7 +9,7 @@ Narrower Buses Along the Strip
 1. Cause
 ========
 
-The trial detailed route (runs/route_detailed.rst) left 1,931 violations,
+The Trial Detailed Route of mws_top left 1,931 violations,
 1,618 of them on M6 over the line-buffer SRAMs, and setup at -157 ps on
 paths from the line-buffer windows into the samplers. The SRAMs block M1
 to M4 over three quarters of the strip's height, so a bus along the strip

@@ -10,14 +10,14 @@ First Whole Sign-off Run of mws_top
 ======
 
 The whole sign-off run (``signoff run signoff/mws_top.toml -D flow=FOLDER
--j 4``, 2026-12-22, 81 minutes) read the trial detailed route of
-runs/route_detailed.rst, on the RTL of commit c3a0cf7, in both modes and at
+-j 4``, 2026-12-22, 81 minutes) read the route of the record Trial
+Detailed Route of mws_top, on the RTL of commit c3a0cf7, in both modes and at
 the SS, TT and FF corners. That route is unclean and was never filled, so
 the run was made to learn every remaining miss, not to sign off. Its
 database and DEF were written by ``flow/final.tcl``, whose extraction
 stopped on the route's shorts, and its GDS by ``flow/gds_merge.py``. The
-RTL was being changed while the run read it (runs/route_narrow_buses.rst),
-which spoiled the rtl check.
+RTL was being changed while the run read it (record Narrower Buses Along the
+Strip), which spoiled the rtl check.
 
 2. Verdicts
 ===========
@@ -65,7 +65,7 @@ Coverage, lines and branches             99.2%, 98.5%
 
 The misses that the route causes (slack, routing, drc, lvs, parasitics,
 electrical) follow from the congestion on M6 over the line-buffer SRAMs,
-which the row filters of runs/route_narrow_buses.rst address. The other
+which the row filters of Narrower Buses Along the Strip address. The other
 misses have causes of their own.
 
 * clocks: two leaf nets of the view A windows reach 78 ps of slew at TT.
