@@ -42,8 +42,10 @@ The port register counts as an entry of the queue behind it, and tready is
 computed from the occupancy after the edge, so a full queue never takes an
 extra beat. The inputs are driven by an LVT BUFx2 and the outputs see 4 fF.
 
-The scan ports serve only mode ``shift``. scan_out is tied low in the RTL and
-driven by the chains after scan insertion.
+The scan ports serve only mode ``shift``. scan_out is tied low in the RTL.
+After scan insertion each scan_out[i] is the AND of its chain's last flop
+and scan_mode, so it stays low in functional mode, and in mode ``shift`` it
+shows the chain.
 
 2. Stream Rules
 ===============

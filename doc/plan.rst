@@ -136,7 +136,9 @@ a lockup latch, and never starts or ends on the first stage of a reset
 synchronizer. The chains are stitched by location over slabs of the strip
 from west to east. Each starts and ends on a flop beside its scan ports at
 the west edge, so the long wires out to its slab and back lie between two
-flops, which have the whole period, and not behind a port budget.
+flops, which have the whole period, and not behind a port budget. Each
+scan_out is driven by an AND gate of its chain's last flop and scan_mode,
+so that it is low in ``func``, as the RTL ties it, and known after reset.
 
 4. Data Formats
 ===============

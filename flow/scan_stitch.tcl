@@ -9,6 +9,22 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count 16
 set clocks      {core_clk cfg_clk}
 
+# Gate of each scan output, and the scan_mode net behind its port buffer
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master eq "NULL"} {
+  error "scan_stitch: no AND2x2_ASAP7_75t_R in the libraries"
+}
+set scan_mode_net ""
+foreach iterm [[[$block findBTerm scan_mode] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    set scan_mode_net [[$inst findITerm Y] getNet]
+  }
+}
+if {$scan_mode_net eq ""} {
+  error "scan_stitch: scan_mode has no port buffer"
+}
+
 # ---------------------------------------------------------------------------
 # Procedures
 # ---------------------------------------------------------------------------
@@ -370,8 +386,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The scan output is tied low in the RTL. Its buffer now takes the
-  # chain's end, and the tie is removed once nothing else uses it.
+  # The scan output is tied low in the RTL. Its port buffer gives way to
+  # an AND gate of the chain's end and scan_mode, so that scan_out stays
+  # low in functional mode as in the RTL: the chain's last flop has no
+  # reset, and a four-state simulation of the final netlist found
+  # scan_out[0] unknown after reset while it was driven through a buffer.
+  # The tie is removed once nothing else uses it.
   set scan_out  [$block findBTerm "scan_out\[$chain\]"]
   set out_net   [$scan_out getNet]
   set driver    ""
@@ -394,9 +414,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan_stitch: scan_out\[$chain\] is not tied through its buffer"
   }
   [$driver findITerm A] disconnect
+  [$driver findITerm Y] disconnect
+  odb::dbInst_destroy $driver
+  set driver [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   [$driver findITerm A] connect $net
-  set spot [scan_spot_near_pin $scan_out [$driver getMaster] $core]
+  [$driver findITerm B] connect $scan_mode_net
+  [$driver findITerm Y] connect $out_net
+  set spot [scan_spot_near_pin $scan_out $gate_master $core]
   $driver setLocation {*}$spot
+  $driver setPlacementStatus PLACED
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net

@@ -559,6 +559,9 @@ def check_chains(layout, library, report):
                     stops.append(("latch", owner))
                 elif is_buffer(owner) and len(seen) < BUFFER_NETS:
                     frontier.append(output_net(owner))
+                elif owner.startswith("scan_out_gate") and pin == "A":
+                    # the AND gate with scan_mode ahead of each scan output
+                    frontier.append(output_net(owner))
         return stops
 
     scan_flops = {name for name, entry in layout.components.items() if entry["master"].startswith("SDF")}
