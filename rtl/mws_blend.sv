@@ -82,7 +82,7 @@ module mws_blend (
 
   // Tags wait for the samples, which leave the samplers seven cycles after
   // their positions.
-  logic [TAG_BITS-1:0] tag [SAMPLE_DELAY];
+  logic [SAMPLE_DELAY-1:0][TAG_BITS-1:0] tag;
 
   always_ff @(posedge unit_clk) begin
     if (rst) begin
@@ -198,8 +198,8 @@ module mws_blend (
   // Output FIFO
   // ==========================================================================
 
-  logic [119:0]        fifo_data [OUTPUT_SLOTS];
-  logic [3:0]          fifo_tag  [OUTPUT_SLOTS];
+  logic [OUTPUT_SLOTS-1:0][119:0] fifo_data;
+  logic [OUTPUT_SLOTS-1:0][3:0]   fifo_tag;
   logic [SLOT_BITS-1:0] write_slot;
   logic [SLOT_BITS-1:0] read_slot;
   logic [3:0]           output_tag;

@@ -158,7 +158,7 @@ module mws_line_buffer (
   // Write queue
   // ==========================================================================
 
-  logic [119:0] queue_data [QUEUE_SLOTS];
+  logic [QUEUE_SLOTS-1:0][119:0] queue_data;
   logic [2:0]   read_slot;
   logic [2:0]   write_slot;
   logic         gap;
@@ -471,7 +471,7 @@ module mws_line_buffer (
 
   // Positions wait two cycles here and one in each row filter, so that they
   // meet the window that holds the fetch issued with them.
-  logic [35:0] filter_position [2];
+  logic [1:0][35:0] filter_position;
   logic [35:0] lane_fields;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_field

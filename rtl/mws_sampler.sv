@@ -65,7 +65,7 @@ module mws_sampler (
 
   // ay and the top-row pair wait five cycles, so that they meet the sums
   // that the row filters form from the fetch issued with them.
-  logic [31:0] position [5];
+  logic [4:0][31:0] position;
   logic [31:0] lane_fields;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_field

@@ -386,7 +386,7 @@ module mws_warp_addr (
   // Only Q' >> 24 and whether Q' is a multiple of 2^24 are kept, which gives
   // both half displacements.
   logic signed [9:0] stage2_high [LANES][2];
-  logic              stage2_zero [LANES][2];
+  logic [LANES-1:0][1:0] stage2_zero;
   logic [11:0]       stage2_row;
   logic [6:0]        stage2_beat;
   logic [3:0]        stage2_slot;
@@ -466,7 +466,7 @@ module mws_warp_addr (
   endfunction
 
   // half[view][lane][component]
-  logic signed [8:0] stage3_half [2][LANES][2];
+  logic [1:0][LANES-1:0][1:0][8:0] stage3_half;
   logic [11:0]       stage3_row;
   logic              stage3_top;
   logic              stage3_bottom;
@@ -524,9 +524,9 @@ module mws_warp_addr (
   // ==========================================================================
 
 
-  logic [67:0] stage4_position [2];
-  logic [2:0]  stage4_used     [2];
-  logic [5:0]  stage4_quad     [2];
+  logic [1:0][67:0] stage4_position;
+  logic [1:0][2:0]  stage4_used;
+  logic [1:0][5:0]  stage4_quad;
   logic [6:0]  stage4_beat;
   logic        stage4_first;
   logic        stage4_end;
@@ -644,15 +644,15 @@ module mws_warp_addr (
 
   // The fetch of word w serves beats w-1 to w+1 of its row, so it is issued
   // with beat w-1 once beat w+1 is known.
-  logic [67:0] stage5_position [2];
-  logic [2:0]  stage5_used     [2];
-  logic [5:0]  stage5_quad     [2];
+  logic [1:0][67:0] stage5_position;
+  logic [1:0][2:0]  stage5_used;
+  logic [1:0][5:0]  stage5_quad;
   logic [6:0]  stage5_beat;
   logic        stage5_first;
   logic        stage5_end;
-  logic [67:0] stage6_position [2];
-  logic [2:0]  stage6_used     [2];
-  logic [5:0]  stage6_quad     [2];
+  logic [1:0][67:0] stage6_position;
+  logic [1:0][2:0]  stage6_used;
+  logic [1:0][5:0]  stage6_quad;
   logic [6:0]  stage6_beat;
   logic        stage6_first;
   logic        stage6_end;
