@@ -76,7 +76,7 @@ check route      route_as_far_as_it_goes
 check final      make final gds
 check slack      make check-slack
 check bad_slack  make check-slack-bad
-check floorplan  python3 scripts/check_floorplan.py build/flow/place.def
+check floorplan  python3 scripts/check_floorplan.py build/flow/final/mws_top.def
 check bad_floorplan make check-floorplan-bad
 check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
                    --out "$CI_DIR/early" -j "$JOBS"
@@ -90,6 +90,7 @@ check bad_scan   make scan-sim-broken
 
 check own        make own-checks
 check bad_own    make own-checks-bad
+check reset_x_netlist make check-reset-x-netlist
 
 # ---------------------------------------------------------------------------
 # Result
