@@ -39,9 +39,11 @@
       "tb/models/fakeram_256x64.sv",
       "tb/mws_channel_checker.sv",
       "tb/mws_axil_checker.sv",
+      "tb/mws_sram_checker.sv",
       "tb/mws_tb.sv"
     ],
     "inc": [],
+    "defines": ["MWS_SRAM_CHECKS"],
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
@@ -52,7 +54,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=edges",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=start_reset"
     ]
   },
   "spec": "doc/plan.rst",

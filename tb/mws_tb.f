@@ -2,6 +2,9 @@
 // mws_tb.f  source list of the top-level testbench
 // ===========================================================================
 
+// SRAM models hold their checkers
++define+MWS_SRAM_CHECKS
+
 // Wrappers
 rtl/mws_clock_gate.sv
 rtl/mws_reset_sync.sv
@@ -34,4 +37,5 @@ tb/models/fakeram_256x64.sv
 // Testbench
 tb/mws_channel_checker.sv
 tb/mws_axil_checker.sv
+tb/mws_sram_checker.sv
 tb/mws_tb.sv

@@ -16,6 +16,7 @@ module mws_tb;
   localparam int MAX_ROWS      = MAX_BANDS * ROWS_PER_BAND;
   localparam int MAX_BEATS     = 4096;
   localparam int MAX_SOLVES    = 8;
+  localparam int SRAM_MACROS   = 19;
 
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_CTRL          = 12'h004;
@@ -731,7 +732,10 @@ module mws_tb;
 
   task automatic finish_bench();
     int total;
-    total = errors;
+    if (mws_sram_checker_pkg::checkers != SRAM_MACROS)
+      fail($sformatf("SRAM checkers in %0d macros, expected %0d", mws_sram_checker_pkg::checkers,
+                     SRAM_MACROS));
+    total = errors + mws_sram_checker_pkg::errors;
     foreach (checker_errors[i])
       total += checker_errors[i];
     $display("run %s ended at cycle %0d, %0d output rows checked, %0d wrong", test_name, cycle,
@@ -889,7 +893,8 @@ module mws_tb;
     core_rst_n = 1'b0;
     cfg_rst_n  = 1'b0;
     wait_cycles(8);
-    output_armed = 1'b1;
+    output_armed                = 1'b1;
+    mws_sram_checker_pkg::armed = 1'b1;
     core_rst_n = 1'b1;
     wait_cycles(4);
     cfg_rst_n = 1'b1;
@@ -1181,6 +1186,11 @@ module mws_tb;
   // Runs
   // ===========================================================================
 
+  // Output stall at the end of the workload
+  localparam int STALL_ROWS_LEFT = 6;
+  localparam int STALL_SETTLE    = 64;
+  localparam int STALL_CYCLES    = 256;
+
   task automatic run_workload();
     int          solve_cycles [2];
     logic [31:0] status;
@@ -1214,9 +1224,24 @@ module mws_tb;
       fail($sformatf("STATUS 0x%08h during band 0", status));
     wait_rows(ROWS_PER_BAND);
     $display("FIGURE load_end_ns %0d", longint'($realtime));
-    wait_rows(2 * ROWS_PER_BAND);
+
+    // Output stall near the end of band 1, after both views have sent the
+    // whole band. The line buffers then hold every remaining row and have no
+    // work, so their unit clocks must stop (plan, section 9).
+    wait (!pixel_busy[0] && !pixel_busy[1]);
+    wait_rows(2 * ROWS_PER_BAND - STALL_ROWS_LEFT);
     pixel_strict  = 1'b0;
     output_strict = 1'b0;
+    output_rate   = RATE_STALL;
+    $display("output stalled at band 1 row %0d beat %0d", out_row - ROWS_PER_BAND, out_beat);
+    if (out_row > 2 * ROWS_PER_BAND - STALL_ROWS_LEFT)
+      fail($sformatf("band 1 input ended late, at output row %0d", out_row));
+    wait_cycles(STALL_SETTLE);
+    mws_sram_checker_pkg::line_buffers_off = 1'b1;
+    wait_cycles(STALL_CYCLES);
+    mws_sram_checker_pkg::line_buffers_off = 1'b0;
+    output_rate = RATE_FULL;
+    wait_rows(2 * ROWS_PER_BAND);
 
     if (pixel_accepted[0] != 2 * BAND_BEATS || pixel_accepted[1] != 2 * BAND_BEATS)
       fail($sformatf("pixel beats accepted %0d and %0d", pixel_accepted[0], pixel_accepted[1]));
@@ -1257,6 +1282,9 @@ module mws_tb;
     load_case("workload");
     band_seam[0] = 0;
     power_up();
+
+    // No SRAM is enabled without traffic, in scan mode or out of it
+    mws_sram_checker_pkg::no_traffic = 1'b1;
     check_scan_reset();
     power_up();
     check_reset_values();
@@ -1684,6 +1712,121 @@ module mws_tb;
   endtask
 
   // ===========================================================================
+  // START around the release of a core reset
+  // ===========================================================================
+
+  // Trial timing in core_clk cycles
+  localparam int START_WRITE_AT   = 24;
+  localparam int START_RESET_HOLD = 8;
+  localparam int START_LIST_END   = 48;
+  localparam int START_FIRST      = -6;
+  localparam int START_LAST       = 6;
+  localparam int START_LATE       = 16;
+
+  // One trial: the START write is offered offset cycles after core_rst_n
+  // rises, and a match beat is offered in every cycle up to the tlast beat,
+  // START_LIST_END cycles after the write. Gives the number of beats
+  // stored, or -1 when the block stays halted.
+  task automatic start_near_release(input int offset, output int stored);
+    int          base;
+    int          release_cycle;
+    int          write_cycle;
+    logic [31:0] status;
+    logic [31:0] counts;
+
+    axil_lock();
+    cfg_step();
+    base          = cycle;
+    release_cycle = base + START_WRITE_AT - offset;
+
+    // Zero-confidence match at column 64, row 64
+    s_match_tdata  = {11'd0, 8'd0, 12'd0, 12'd0, 12'd64, 9'd64};
+    s_match_tlast  = 1'b0;
+    s_match_tuser  = 1'b0;
+    s_match_tvalid = 1'b1;
+
+    fork
+      begin
+        while (cycle < release_cycle - START_RESET_HOLD)
+          @(negedge core_clk);
+        core_rst_n = 1'b0;
+        while (cycle < release_cycle)
+          @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        while (cycle < base + START_WRITE_AT)
+          @(negedge core_clk);
+        write_cycle = cycle;
+        axil_write_raw(REG_CTRL, 32'h1, 4'hF);
+      end
+    join
+    axil_unlock();
+
+    // Halted or taking a list, the port takes a beat in every cycle
+    while (cycle < write_cycle + START_LIST_END) begin
+      @(negedge core_clk);
+      if (cycle > release_cycle + 3 && s_match_tready !== 1'b1)
+        fail($sformatf("START at offset %0d: s_match_tready low at cycle %0d", offset, cycle));
+    end
+    @(negedge core_clk);
+    s_match_tlast = 1'b1;
+    while (s_match_tready !== 1'b1)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    s_match_tvalid = 1'b0;
+    s_match_tlast  = 1'b0;
+
+    axil_read(REG_STATUS, status);
+    axil_read(REG_MATCH_COUNT, counts);
+    if (status[0] === 1'b1) begin
+      stored = int'(counts[8:0]);
+      $display("START at offset %0d from the release: %0d beats stored", offset, stored);
+    end else begin
+      stored = -1;
+      $display("START at offset %0d from the release: block halted", offset);
+      if (counts !== 32'h0)
+        fail($sformatf("START at offset %0d: block halted with MATCH_COUNT 0x%08h", offset, counts));
+    end
+  endtask
+
+  task automatic run_start_reset();
+    int reference;
+    int stored;
+    int halted;
+    int taken;
+
+    power_up();
+
+    // A START long after the release gives the delay of normal operation
+    start_near_release(START_LATE, reference);
+    if (reference <= 0)
+      fail("START long after a core reset did not start the block");
+
+    // The core logic runs from the fourth edge after the release, and a
+    // START acts on the rising edge of its pulse only, so every START is
+    // either ignored or takes effect as late as in normal operation.
+    halted = 0;
+    taken  = 0;
+    for (int offset = START_FIRST; offset <= START_LAST; offset++) begin
+      start_near_release(offset, stored);
+      if (stored < 0) begin
+        halted++;
+        if (offset >= 4)
+          fail($sformatf("START at offset %0d from the release was ignored", offset));
+      end else begin
+        taken++;
+        if (stored != reference)
+          fail($sformatf("START at offset %0d from the release: %0d beats stored, %0d in normal operation",
+                         offset, stored, reference));
+      end
+    end
+    if (halted == 0 || taken == 0)
+      fail($sformatf("the sweep does not cross the release: %0d STARTs ignored, %0d taken", halted,
+                     taken));
+  endtask
+
+  // ===========================================================================
   // Run selection and watchdog
   // ===========================================================================
 
@@ -1721,6 +1864,7 @@ module mws_tb;
       "cfg_reset":    run_cfg_reset();
       "edges":        run_edges();
       "sequence":     run_sequence();
+      "start_reset":  run_start_reset();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

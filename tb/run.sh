@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 build=build/bench
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload half idle backpressure core_reset cfg_reset edges sequence)
+  runs=(workload half idle backpressure core_reset cfg_reset edges sequence start_reset)
 fi
 period_ns=0.7407
 

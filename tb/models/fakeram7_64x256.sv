@@ -26,4 +26,16 @@ module fakeram7_64x256 (
     end
   end
 
+`ifdef MWS_SRAM_CHECKS
+  // Testbench checks at the pins. The vertex grids use rows 0 to 60.
+  mws_sram_checker #(
+    .ADDRESS_BITS (6),
+    .WORDS_USED   (61)
+  ) u_checker (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .addr_in (addr_in)
+  );
+`endif
+
 endmodule

@@ -26,4 +26,18 @@ module fakeram_256x128 (
     end
   end
 
+`ifdef MWS_SRAM_CHECKS
+  // Testbench checks at the pins. A line buffer clocks its macros from its
+  // unit clock gate.
+  mws_sram_checker #(
+    .ADDRESS_BITS (8),
+    .WORDS_USED   (256),
+    .LINE_BUFFER  (1'b1)
+  ) u_checker (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .addr_in (addr_in)
+  );
+`endif
+
 endmodule

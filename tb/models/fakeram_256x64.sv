@@ -26,4 +26,16 @@ module fakeram_256x64 (
     end
   end
 
+`ifdef MWS_SRAM_CHECKS
+  // Testbench checks at the pins
+  mws_sram_checker #(
+    .ADDRESS_BITS (8),
+    .WORDS_USED   (256)
+  ) u_checker (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .addr_in (addr_in)
+  );
+`endif
+
 endmodule

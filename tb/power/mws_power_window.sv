@@ -44,7 +44,7 @@ module mws_power_window;
     $display("POWER WINDOW END %0d", longint'($realtime / 1ps));
 
     // The testbench's own count, as it would close the run here
-    errors = bench.errors;
+    errors = bench.errors + mws_sram_checker_pkg::errors;
     foreach (bench.checker_errors[i])
       errors += bench.checker_errors[i];
     $display("POWER WINDOW ROWS %0d", bench.rows_checked);
