@@ -386,11 +386,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The scan output is tied low in the RTL. Its port buffer gives way to
-  # an AND gate of the chain's end and scan_mode, so that scan_out stays
-  # low in functional mode as in the RTL: the chain's last flop has no
-  # reset, and a four-state simulation of the final netlist found
-  # scan_out[0] unknown after reset while it was driven through a buffer.
+  # The scan output is tied low in the RTL. Its port buffer now takes an
+  # AND gate of the chain's end and scan_mode, so that scan_out stays low
+  # in functional mode as in the RTL: the chain's last flop has no reset,
+  # and a four-state simulation of the final netlist found scan_out[0]
+  # unknown after reset while the buffer took the chain's end directly.
   # The tie is removed once nothing else uses it.
   set scan_out  [$block findBTerm "scan_out\[$chain\]"]
   set out_net   [$scan_out getNet]
@@ -413,16 +413,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$tie eq "" || ![string match TIE* [[$tie getMaster] getName]]} {
     error "scan_stitch: scan_out\[$chain\] is not tied through its buffer"
   }
+  set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+  set gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
+  [$gate findITerm Y] connect $gated_net
   [$driver findITerm A] disconnect
-  [$driver findITerm Y] disconnect
-  odb::dbInst_destroy $driver
-  set driver [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  [$driver findITerm A] connect $net
-  [$driver findITerm B] connect $scan_mode_net
-  [$driver findITerm Y] connect $out_net
-  set spot [scan_spot_near_pin $scan_out $gate_master $core]
+  [$driver findITerm A] connect $gated_net
+  set spot [scan_spot_near_pin $scan_out [$driver getMaster] $core]
   $driver setLocation {*}$spot
-  $driver setPlacementStatus PLACED
+  $gate setLocation {*}$spot
+  $gate setPlacementStatus PLACED
   if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
