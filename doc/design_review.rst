@@ -166,8 +166,9 @@ cycle.
        the longer credit loop.
      - all eight bench runs bit-exact, workload band_cycles 491,520; warp
        unit bench at full rate and under backpressure; synthesis netlist
-       with the tap and sum registers of every filter. Setup not yet
-       rerun on a layout.
+       with the tap and sum registers of every filter; setup met at
+       sign-off on the routed layouts of runs 13 and 16 (Layout Runs of
+       mws_top).
    * - DR-19
      - The late core reset runs from its synchronizer at the west end to
        the unit clock gate of the view B line buffer and misses setup by
@@ -182,8 +183,9 @@ cycle.
        clock.
      - core_reset, cfg_reset and idle (reset bypass in scan mode);
        four-state reset check on RTL and on the synthesized netlist;
-       synthesis netlist with the eight gate reset flops. Setup not yet
-       rerun on a layout.
+       synthesis netlist with the eight gate reset flops; setup met at
+       sign-off on the routed layouts of runs 13 and 16 (Layout Runs of
+       mws_top).
    * - DR-20
      - Plan sections 1 and 10 still size the block at about 80,000 cells
        and 12,000 um2 (557 x 111 um), while the unit table now sums to

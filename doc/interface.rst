@@ -44,8 +44,8 @@ extra beat. The inputs are driven by an LVT BUFx2 and the outputs see 4 fF.
 
 The scan ports serve only mode ``shift``. scan_out is tied low in the RTL.
 After scan insertion each scan_out[i] is the AND of its chain's last flop
-and scan_mode, so it stays low in functional mode, and in mode ``shift`` it
-shows the chain.
+and scan_mode, driven through a port buffer, so it stays low in functional
+mode, and in mode ``shift`` it shows the chain.
 
 2. Stream Rules
 ===============

@@ -137,8 +137,9 @@ synchronizer. The chains are stitched by location over slabs of the strip
 from west to east. Each starts and ends on a flop beside its scan ports at
 the west edge, so the long wires out to its slab and back lie between two
 flops, which have the whole period, and not behind a port budget. Each
-scan_out is driven by an AND gate of its chain's last flop and scan_mode,
-so that it is low in ``func``, as the RTL ties it, and known after reset.
+scan_out is driven, through its port buffer, by an AND gate of its chain's
+last flop and scan_mode, so that it is low in ``func``, as the RTL ties it,
+and known after reset.
 
 4. Data Formats
 ===============
@@ -448,7 +449,7 @@ power at the typical corner over a window of the band. Idle must be at most
 
 The block is a strip between the dewarp engine to the north and the NoC
 bridge to the south. The core is sized from the synthesized cell area. With
-14,573 um2 of standard cells and 26,032 um2 of macros, a utilization of 62%
+14,585 um2 of standard cells and 26,039 um2 of macros, a utilization of 62%
 gives a core of about 65,500 um2, or 572.4 x 114.5 um at 5:1 (the plan
 estimated 12,000 um2 of cells and 557 x 111 um).
 

@@ -17,20 +17,26 @@ Overflow counts tracks over the global router's adjusted capacity, and DRC
 counts the router's violations after detailed routing. Area is standard
 cells and SRAMs, without fillers.
 
-===  ==========  =======================  ===================  =========  ==========  =========  ========  =====  ==========
-Run  Date        Record                   Stage reached        Setup WNS  Setup TNS   Hold WNS   Overflow  DRC    Area
-===  ==========  =======================  ===================  =========  ==========  =========  ========  =====  ==========
-1    2026-12-22  synth_first              placement            +13.5 ps   0           not timed  n/a       n/a    41,818 um2
-2    2026-12-22  cts_balance, section 1   clock tree, stopped  -108.9 ps  -4,820 ps   not timed  n/a       n/a    not kept
-3    2026-12-22  cts_balance, section 4   clock tree           +5.5 ps    0           -33.0 ps   n/a       n/a    43,638 um2
-4    2026-12-22  cts_balance, section 3   clock tree           +5.5 ps    0           +15.0 ps   n/a       n/a    43,642 um2
-5    2026-12-22  route_global, section 1  global route, bar    -156.4 ps  not kept    +4.6 ps    3,299     n/a    not kept
-6    2026-12-22  route_global, section 3  global route, bar    -232.9 ps  -14,506 ps  +15.0 ps   0         n/a    not kept
-7    2026-12-22  route_global, section 3  global route, bar    -155.2 ps  -23,331 ps  +10.1 ps   0         n/a    not kept
-8    2026-12-22  route_detailed           detailed route       -155.2 ps  -23,331 ps  +10.1 ps   0         1,931  44,598 um2
-9    2026-12-22  signoff_first            sign-off of run 8    -158.4 ps  -20,390 ps  +3.8 ps    0         2,184  44,347 um2
-10   2026-12-22  route_narrow_buses       detailed route       -38.9 ps   not kept    +13.7 ps   0         41     not kept
-===  ==========  =======================  ===================  =========  ==========  =========  ========  =====  ==========
+===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
+Run  Date        Record                          Stage reached        Setup WNS  Setup TNS   Hold WNS   Overflow  DRC    Area
+===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
+1    2026-12-22  First Full Synthesis            placement            +13.5 ps   0           not timed  n/a       n/a    41,818 um2
+2    2026-12-22  Clock Tree Balance, section 1   clock tree, stopped  -108.9 ps  -4,820 ps   not timed  n/a       n/a    not kept
+3    2026-12-22  Clock Tree Balance, section 4   clock tree           +5.5 ps    0           -33.0 ps   n/a       n/a    43,638 um2
+4    2026-12-22  Clock Tree Balance, section 3   clock tree           +5.5 ps    0           +15.0 ps   n/a       n/a    43,642 um2
+5    2026-12-22  Global Route, section 1         global route, bar    -156.4 ps  not kept    +4.6 ps    3,299     n/a    not kept
+6    2026-12-22  Global Route, section 3         global route, bar    -232.9 ps  -14,506 ps  +15.0 ps   0         n/a    not kept
+7    2026-12-22  Global Route, section 3         global route, bar    -155.2 ps  -23,331 ps  +10.1 ps   0         n/a    not kept
+8    2026-12-22  Trial Detailed Route            detailed route       -155.2 ps  -23,331 ps  +10.1 ps   0         1,931  44,598 um2
+9    2026-12-22  First Whole Sign-off Run        sign-off of run 8    -158.4 ps  -20,390 ps  +3.8 ps    0         2,184  44,347 um2
+10   2026-12-22  Narrower Buses Along the Strip  detailed route       -38.9 ps   not kept    +13.7 ps   0         41     not kept
+11   2026-12-22  Closed Route, section 2.1       ECO trial            +2.9 ps    not kept    +13.6 ps   not kept  0      not kept
+12   2026-12-22  Closed Route, section 2.2       final, GDS           +5.0 ps    0           +14.7 ps   0         0      45,299 um2
+13   2026-12-22  Closed Route, sections 2.3, 3   final, sign-off      +9.7 ps    0           +14.4 ps   0         0      45,299 um2
+14   2026-12-22  Closed Route, section 2.4       final, GDS           +2.8 ps    0           +14.6 ps   0         0      45,346 um2
+15   2026-12-22  Closed Route, sections 2.5, 4   final, GDS           +12.4 ps   0           +13.6 ps   0         0      45,271 um2
+16   2026-12-22  Closed Route, sections 2.6, 5   final, sign-off      +12.0 ps   0           +10.1 ps   0         0      45,469 um2
+===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
 clocks. A stage that did not reach global or detailed routing shows n/a
@@ -41,3 +47,10 @@ Run 9 gives the sign-off command's own figures on the layout of run 8,
 extracted, with the TNS of its 395 missing endpoints. Run 10 is the flow on
 the RTL with the row filters; its setup and hold are those on the global
 routes after repair.
+
+Runs 11 to 16 are recorded in Closed Route and Whole Sign-off of mws_top.
+Run 11 gives only the ECO trial's figures after repair. Runs 12, 14 and 15
+give the flow's own figures on the final, extracted layout. Runs 13 and 16
+give the sign-off command's worst setup at SS and worst hold over all
+corners in both modes. From run 12 on, the route closes with no overflow and no
+router violation, and every run reaches the GDS.
