@@ -87,7 +87,8 @@ repeated.
 
 scan_mode and scan_en are held at 0 in functional mode. In mode ``shift``
 both clocks run at 200 MHz, scan_mode and scan_en are held at 1, and 16
-chains of 1,199 or 1,200 flops shift from scan_in[i] to scan_out[i]. The
+chains of 1,199 or 1,200 flops shift from scan_in[i] to scan_out[i].
+Each scan_out is gated by scan_mode and stays low in functional mode. The
 chains invert between flops, because the ASAP7 scan flop has only an
 inverted output. scan_mode makes each reset synchronizer pass its reset port
 straight through and holds every SRAM chip enable low. Logic behind a closed
