@@ -96,3 +96,15 @@ max    = 492000
 [[goal]]
 figure = "bench_solve_cycles"
 max    = 40000
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# 62% utilization of the frozen design's final layout: 19,430 um2 of cells
+# and 26,039 um2 of macros give a core of 73,337 um2, about 605.6 x 121.1 um
+# at 5:1, and a die of about 74,900 um2 with its margin
+[[goal]]
+figure = "die_area_um2"
+min    = 73500
+max    = 76500
