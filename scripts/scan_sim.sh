@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# scan_sim.sh  scan shift simulation of a placed netlist
+# scan_sim.sh  scan shift simulation of a gate netlist
 # ===========================================================================
 #
 # Usage: scripts/scan_sim.sh "SIMULATOR COMMAND" NETLIST CHAINS WORK_DIR
