@@ -14,6 +14,11 @@ FLOW_DIR     ?= build/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS       := fakeram_256x128 fakeram7_64x256 fakeram_256x64
 THREADS      ?= 4
+# Target density of global placement, in cell area over free row area.
+# In the 62% outline, 0.65 packed the solver and the warp so tightly that
+# detailed routing still had 257 violations after seven passes; 0.55
+# routed clean.
+PLACE_DENSITY ?= 0.55
 
 # Sources and constraints as the sign-off configuration lists them
 RTL_DIR      ?= rtl
@@ -23,7 +28,7 @@ SDC_FILES    ?= $(FUNC_SDC) sdc/$(DESIGN_TOP)_ports.tcl
 SYNTH_SDC    ?= $(FUNC_SDC)
 SYNTH_DIR    := $(FLOW_DIR)/synth
 
-export DESIGN_TOP FLOW_DIR PLATFORM_DIR MACROS THREADS
+export DESIGN_TOP FLOW_DIR PLATFORM_DIR MACROS THREADS PLACE_DENSITY
 export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
 
 include tools/tools.mk
@@ -39,7 +44,7 @@ synth:     $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 place:     $(FLOW_DIR)/place.odb
-picture:   $(FLOW_DIR)/place.png
+picture:   $(FLOW_DIR)/place.png $(FLOW_DIR)/place_density.png
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -67,6 +72,11 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(LOG_DIR)/picture.log
+	test -s $@
+
+# Density of the placed cells over the free row area, by region and as a map
+$(FLOW_DIR)/place_density.png: $(FLOW_DIR)/place.odb scripts/region_density.py flow/floorplan.tcl
+	python3 scripts/region_density.py $(FLOW_DIR)/place.def --png $@ | tee $(FLOW_DIR)/reports/place_density.txt
 	test -s $@
 
 clean-flow:

@@ -448,24 +448,44 @@ power at the typical corner over a window of the band. Idle must be at most
 =============
 
 The block is a strip between the dewarp engine to the north and the NoC
-bridge to the south. The core is sized from the synthesized cell area. With
-14,585 um2 of standard cells and 26,039 um2 of macros, a utilization of 62%
-gives a core of about 65,500 um2, or 572.4 x 114.5 um at 5:1 (the plan
-estimated 12,000 um2 of cells and 557 x 111 um).
+bridge to the south. The core is sized from the area that the final layout
+reaches, not from the synthesized cells, because the clock trees, timing
+repair and the ECO add about a third to them: run 16, the first routed
+layout of the frozen RTL, synthesized 14,585 um2 of standard cells and
+ended with 19,430 um2 (taps included, fillers and decoupling cells not),
+and its core, sized from the synthesized area, stood at 69.4% in the final
+layout. The final cell area of 19,430 um2 is the figure that sizes the
+core, stated here once; the floorplan script holds it and reads the macro
+area (26,039 um2) from the netlist. At 62%, cells and macros need a core
+of 73,337 um2, which in whole rows and sites at 5:1 is 606.15 x 121.23 um
+(449 rows), and with the 1.08 um margin a die of 608.31 x 123.39 um, or
+75,059 um2 (the plan estimated 12,000 um2 of cells and 557 x 111 um).
 
 The macros stand upright, because their pins lie on one vertical edge in M4,
 and form one row along the strip. The regions from west to east are listed in
 the following table.
 
-=======  ======  =============================================================================
-Region   Width   Contents
-=======  ======  =============================================================================
-Control  40 um   register file, reset synchronizers, scan entry, west pins
-Solver   145 um  five grid SRAMs and two match SRAMs in four stacks, solver logic between them
-View A   156 um  three line-buffer pairs, each facing a logic channel, and the view A sampler
-Warp     60 um   displacement and address unit, blend and output FIFO, south output pins
-View B   156 um  three line-buffer pairs and the view B sampler, as view A
-=======  ======  =============================================================================
+=======  =======  =============================================================================
+Region   Width    Contents
+=======  =======  =============================================================================
+Control  41 um    register file, reset synchronizers, scan entry, west pins
+Solver   167 um   five grid SRAMs and two match SRAMs in four stacks, solver logic between them
+View A   161 um   three line-buffer pairs, each facing a logic channel, and the view A sampler
+Warp     75.6 um  displacement and address unit, blend and output FIFO, south output pins
+View B   161 um   three line-buffer pairs and the view B sampler, as view A
+=======  =======  =============================================================================
+
+The widths follow the density map of run 16's final layout (run record
+Closure in the Outline of mws_top). There the solver held 72% of its free
+row area in cells, the warp 63%, view A 61%, the control region 51% and
+view B 47%; the placement density map showed the solver's logic spilling
+into the control region and the east end of view B empty. Each region's
+width is set so that its free row area, in the taller core, holds the cell
+area of run 16 at one density for all regions (47%), with the two views,
+equal in logic, given the mean of the two: the solver grows by 18 um and
+the warp by 14 um, and the control region and the views by about 1 um each.
+The solver stays west of view A and the warp between the views, so the
+solution bus from the solver to the warp grows by about 19 um.
 
 The match pins lie on the north edge above the solver, the view A and view B
 pins above their line buffers, and the output pins on the south edge below the

@@ -39,15 +39,17 @@ set_dont_touch $bypass_cells
 # Outline
 # ---------------------------------------------------------------------------
 
-set cell_area  0.0
+# The core is sized from the area of the final layout, not from the
+# synthesized netlist: the clock trees, timing repair and the ECO add about
+# a third to the synthesized cells. The figure and its derivation stand in
+# the Mesh-Warp Seam Stitcher plan, section 10. The macros are counted here.
+set final_cell_area 19430.0
+
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
 
@@ -58,7 +60,7 @@ set site_width  0.054
 set margin      1.080
 
 # Core width is exactly five times its height in whole rows and sites
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($final_cell_area + $macro_area) / $utilization}]
 set rows        [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set sites       [expr {int(round($rows * $row_height * $aspect / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
@@ -70,16 +72,25 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows)" \
-  $cell_area $macro_area $core_width $core_height $rows]
+puts [format "Outline: final cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows), die %.0f um2" \
+  $final_cell_area $macro_area $core_width $core_height $rows \
+  [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]]
 
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
 
-# Widths from west to east for a 557 um core, scaled to the real one
-set region_plan {control 40 solver 145 view_a 156 warp 60 view_b 156}
-set scale [expr {$core_width / 557.0}]
+# Widths from west to east, in um of a 605.6 um core and scaled to the
+# real one. Each region's free row area follows the cell area that the
+# final layout of the previous outline placed in it (plan, section 10):
+# the solver and the warp, the most crowded, take most of the growth, and
+# the two views, equal in logic, stay equal.
+set region_plan {control 41 solver 167 view_a 161 warp 75.6 view_b 161}
+set plan_width 0.0
+foreach {region width} $region_plan {
+  set plan_width [expr {$plan_width + $width}]
+}
+set scale [expr {$core_width / $plan_width}]
 set x $margin
 foreach {region width} $region_plan {
   set region_x0($region) $x

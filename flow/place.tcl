@@ -68,7 +68,7 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # ---------------------------------------------------------------------------
 # Scan chains

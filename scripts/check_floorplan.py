@@ -15,9 +15,10 @@ from collections import defaultdict
 # ---------------------------------------------------------------------------
 
 UTILIZATION_PCT       = 62.0
-# Taps, port buffers and repair come on top of the synthesized cells that
-# size the core, so placement may land a few points above the target.
-UTILIZATION_TOLERANCE = 5.0
+# The final layout is held to the specification's 62% within one point,
+# cells and macros over the core. The check reads the final layout only: a
+# placed one lacks the clock trees and the repair of later stages.
+UTILIZATION_TOLERANCE = 1.0
 ASPECT                = 5.0
 ASPECT_TOLERANCE      = 0.25
 KEEPOUT_UM            = 2.0
@@ -63,12 +64,13 @@ INTERFACES = [
     ("scan_",      "west",  None),
 ]
 
+# Region widths of the floorplan script, in um of a 605.6 um core
 REGIONS = [
-    ("control", 40.0),
-    ("solver",  145.0),
-    ("view_a",  156.0),
-    ("warp",    60.0),
-    ("view_b",  156.0),
+    ("control", 41.0),
+    ("solver",  167.0),
+    ("view_a",  161.0),
+    ("warp",    75.6),
+    ("view_b",  161.0),
 ]
 
 # ---------------------------------------------------------------------------
