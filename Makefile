@@ -105,7 +105,7 @@ check-floorplan-bad:
 
 SIGNOFF_JOBS ?= $(THREADS)
 
-SIGNOFF_CHECKS := signoff-run own-checks scan-sim check-reset-x-netlist equiv signoff-floorplan
+SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-netlist equiv signoff-floorplan
 
 .PHONY: signoff signoff-run signoff-floorplan
 

@@ -10,7 +10,7 @@ CHECK_LAYOUT    ?= $(firstword $(wildcard $(FLOW_DIR)/final/$(DESIGN_TOP).odb) $
 export CHECK_LAYOUT
 
 # Each check prints its own lines and figures from its log
-CHECK_LINES     := grep -E '^(FIGURE|power|gating|threshold|Error|\[ERROR)'
+CHECK_LINES     := grep -E '^(FIGURE|power|leakage|gating|threshold|Error|\[ERROR)'
 
 .PHONY: own-checks own-checks-bad
 .PHONY: check-reset-x check-reset-x-netlist check-power check-gating check-threshold
@@ -97,6 +97,14 @@ $(POWER_DIR)/%.window: $(POWER_DIR)/netlist.f $(RTL_FILES) $(BENCH_FILES) script
 check-power: power-netlist $(POWER_RUNS:%=$(POWER_DIR)/%.window)
 	$(POWER_REPORT) > $(POWER_DIR)/report.log 2>&1; \
 	    status=$$?; $(CHECK_LINES) $(POWER_DIR)/report.log; exit $$status
+
+# Leakage at the slow corner, a figure for the integration notes
+.PHONY: power-leakage
+
+power-leakage:
+	mkdir -p $(POWER_DIR)
+	POWER_LAYOUT=$(POWER_LAYOUT) $(LAYOUT_CMD) scripts/power_leakage.tcl > $(POWER_DIR)/leakage.log 2>&1; \
+	    status=$$?; $(CHECK_LINES) $(POWER_DIR)/leakage.log; exit $$status
 
 check-power-bad: power-netlist $(POWER_DIR)/workload.window
 	! POWER_LOADS=tests/cases/power_bad/loads.txt $(POWER_REPORT) > $(POWER_DIR)/bad.log 2>&1

@@ -180,7 +180,14 @@ foreach {load run} $runs {
   puts [format "power: %s load, sequential %.3f, combinational %.3f, clock %.3f mW, SRAM macros %.3f mW left out" \
     $load [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] \
     [expr {1000.0 * [lindex $groups 15]}] $macro_mw]
+  foreach {group first} {sequential 4 combinational 8 clock 12 macro 16} {
+    lassign [lrange $groups $first [expr {$first + 3}]] internal switching leakage total
+    puts [format "power: %-4s %-13s internal %8.3f  switching %8.3f  leakage %7.3f  total %8.3f mW" \
+      $load $group [expr {1000.0 * $internal}] [expr {1000.0 * $switching}] \
+      [expr {1000.0 * $leakage}] [expr {1000.0 * $total}]]
+  }
   puts [format "FIGURE power_%s_mw %.3f" $load $cell_mw($load)]
+  puts [format "FIGURE power_%s_sram_mw %.3f" $load $macro_mw]
   puts [format "FIGURE power_%s_nets_pct %.2f" $load $net_pct]
 }
 
