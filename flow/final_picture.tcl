@@ -26,7 +26,7 @@ save_image -resolution 0.25 \
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set dbu   [$block getDbUnitsPerMicron]
-set x0 [expr {[$core xMin] / double($dbu) + 230.0}]
+set x0 [expr {[$core xMin] / double($dbu) + 300.0}]
 set y0 [expr {[$core yMin] / double($dbu)}]
 set x1 [expr {$x0 + 150.0}]
 set y1 [expr {[$core yMax] / double($dbu)}]

@@ -152,3 +152,17 @@ check-slack-bad:
 	! python3 scripts/check_slack.py tests/cases/slack_bad/final_slack.txt \
 	    --pending tests/cases/slack_bad/pending > $(CHECK_DIR)/slack_bad.log 2>&1
 	grep -q '^Error: setup misses by 12.5 ps' $(CHECK_DIR)/slack_bad.log
+
+# ---------------------------------------------------------------------------
+# Buses along the strip
+# ---------------------------------------------------------------------------
+
+# Worst setup of each bus between regions on the final layout, a report
+# for the run records rather than a check
+.PHONY: strip-paths
+
+strip-paths:
+	mkdir -p $(CHECK_DIR)
+	STRIP_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb STRIP_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
+	    $(LAYOUT_CMD) scripts/strip_paths.tcl > $(CHECK_DIR)/strip_paths.log 2>&1; \
+	    status=$$?; grep '^strip' $(CHECK_DIR)/strip_paths.log; exit $$status
