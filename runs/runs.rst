@@ -36,6 +36,8 @@ Run  Date        Record                          Stage reached        Setup WNS 
 14   2026-12-22  Closed Route, section 2.4       final, GDS           +2.8 ps    0           +14.6 ps   0         0      45,346 um2
 15   2026-12-22  Closed Route, sections 2.5, 4   final, GDS           +12.4 ps   0           +13.6 ps   0         0      45,271 um2
 16   2026-12-22  Closed Route, sections 2.6, 5   final, sign-off      +12.0 ps   0           +10.1 ps   0         0      45,469 um2
+17   2026-12-22  Outline, section 3              detailed, stopped    +6.4 ps    0           +12.4 ps   0         257    45,141 um2
+18   2026-12-22  Outline, sections 4, 5          final, sign-off      +15.1 ps   0           +12.8 ps   0         0      45,739 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -54,3 +56,9 @@ give the flow's own figures on the final, extracted layout. Runs 13 and 16
 give the sign-off command's worst setup at SS and worst hold over all
 corners in both modes. From run 12 on, the route closes with no overflow and no
 router violation, and every run reaches the GDS.
+
+Runs 17 and 18 are recorded in Closure in the Outline of mws_top. They are
+the first in the outline sized for 62% of the final layout (606.15 x
+121.23 um core). Run 17 gives its figures on the global routes after
+repair and the router's count when it was stopped after seven passes; run
+18 gives the sign-off command's figures, as runs 13 and 16.
