@@ -36,3 +36,9 @@ export REPAIR_DESIGN_TOOL_OPTIONS
 DETAILED_ROUTE_TOOL_OPTIONS = -droute_time_limit 1500
 
 export DETAILED_ROUTE_TOOL_OPTIONS
+
+# Notices of the layout tool that a read-back of the hand-off views may
+# show: a timing model's list of pins without arcs
+LAYOUT_ALLOWED_NOTICES = STA-9716
+
+export LAYOUT_ALLOWED_NOTICES
