@@ -39,6 +39,11 @@ def main():
     config.macro_layouts = cell_layouts
     config.macro_resolution_mode = 0
 
+    # Placement blockages steer the placer only. Streamed, they land on a
+    # layer of their own, and the SRAM keep-outs at the core's south edge
+    # reach below the die.
+    config.produce_placement_blockages = False
+
     top_layout = db.Layout()
     top_layout.read(args.def_file, options)
     top = top_layout.top_cell()
