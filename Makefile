@@ -34,7 +34,7 @@ export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
 include tools/tools.mk
 
 # Stage and check rules kept beside their scripts
--include tools/equiv.mk tools/sim.mk flow/backend.mk flow/views.mk flow/scan.mk scripts/checks.mk
+-include tools/equiv.mk tools/sim.mk flow/backend.mk flow/views.mk flow/handoff.mk flow/scan.mk scripts/checks.mk
 
 LOG_DIR      := $(FLOW_DIR)/logs
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.tcl  abstract, parasitics and timing views of mws_top
+# views.tcl  abstract, netlist, parasitics and timing views of mws_top
 # ===========================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -18,6 +18,18 @@ read_db $::env(VIEW_DATABASE)
 # so the chip routes over the block only on M8 and M9.
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$top.lef
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Netlists
+# ---------------------------------------------------------------------------
+
+# The full netlist keeps taps and fillers for layout comparison, and the
+# simulation netlist leaves out these cells, which carry no logic
+if {$view eq "netlist"} {
+  write_verilog $view_dir/$top.v
+  write_verilog -remove_cells {TAPCELL* FILLER*} $view_dir/${top}_sim.v
   exit
 }
 
@@ -77,20 +89,92 @@ set model $view_dir/${top}_${view}.lib
 write_timing_model -library_name ${top}_${view} -cell_name $top $model
 
 # ---------------------------------------------------------------------------
-# Model header
+# Arcs through an SRAM
+# ---------------------------------------------------------------------------
+
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macros [$inst getName] 1
+  }
+}
+
+proc any_macro {pins macros} {
+  foreach pin $pins {
+    if {[dict exists $macros [get_full_name [get_cells -of_objects $pin]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A data port is marked where any path of its arcs starts or ends at an
+# SRAM pin. A clock port is marked where it clocks an SRAM, since its
+# minimum period and pulse width then cover the SRAM's own checks.
+set estimates {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    dict set clock_ports $port 1
+    if {[any_macro [all_registers -clock $clock -clock_pins] $macros]} {
+      dict set estimates $port "minimum_period min_pulse_width"
+    }
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[dict exists $clock_ports $name]} {
+    continue
+  }
+  if {[any_macro [get_fanout -from $port -endpoints_only] $macros]} {
+    dict set estimates $name "every arc"
+  }
+}
+foreach port [all_outputs] {
+  if {[any_macro [get_fanin -to $port -startpoints_only] $macros]} {
+    dict set estimates [get_full_name $port] "every arc"
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Model header and marks
 # ---------------------------------------------------------------------------
 
 set channel [open $model r]
 set text [read $channel]
 close $channel
 
+set marked 0
+set lines {}
+foreach line [split $text "\n"] {
+  lappend lines $line
+  if {[regexp {^\s*library\s*\(} $line]} {
+    lappend lines "  define (sram_estimate, pin, string);"
+  }
+  if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent name] && [dict exists $estimates $name]} {
+    lappend lines "$indent  sram_estimate : \"[dict get $estimates $name]\";"
+    incr marked
+  }
+}
+if {$marked != [dict size $estimates]} {
+  error "marked $marked pins of [dict size $estimates] with arcs through an SRAM"
+}
+
 set channel [open $model w]
 puts $channel "/*"
 puts $channel " * $top at the $corner corner, written by flow/views.tcl from the routed"
 puts $channel " * database and its extracted parasitics, in functional mode."
 puts $channel " * The SRAM macros have a typical view only, which stands in at this"
-puts $channel " * corner, so every arc through an SRAM is an estimate."
+puts $channel " * corner, so every arc through an SRAM is an estimate. Such pins carry"
+puts $channel " * the attribute sram_estimate, which names the arcs. They are:"
+dict for {name arcs} $estimates {
+  puts $channel " *   [format %-24s $name] $arcs"
+}
+if {![dict size $estimates]} {
+  puts $channel " *   none"
+}
 puts $channel " * The input ports have no driving cell in the constraints of this model."
 puts $channel " */"
-puts -nonewline $channel $text
+puts -nonewline $channel [join $lines "\n"]
 close $channel
