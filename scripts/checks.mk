@@ -166,3 +166,13 @@ strip-paths:
 	STRIP_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb STRIP_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
 	    $(LAYOUT_CMD) scripts/strip_paths.tcl > $(CHECK_DIR)/strip_paths.log 2>&1; \
 	    status=$$?; grep '^strip' $(CHECK_DIR)/strip_paths.log; exit $$status
+
+# Insertion delay and spread of each clock tree at SS and FF, a report for
+# the integration notes
+.PHONY: clock-report
+
+clock-report:
+	mkdir -p $(CHECK_DIR)
+	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
+	    $(LAYOUT_CMD) scripts/clock_arrivals.tcl > $(CHECK_DIR)/clock_arrivals.log 2>&1; \
+	    status=$$?; grep '^clock' $(CHECK_DIR)/clock_arrivals.log; exit $$status
