@@ -103,14 +103,18 @@ check-floorplan-bad:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_JOBS  ?= $(THREADS)
+# --release holds the run to the release bars as well
+SIGNOFF_FLAGS ?=
 
-SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-netlist equiv signoff-floorplan
+SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-netlist equiv signoff-floorplan \
+                  handoff-readback clock-report strip-paths
 
 .PHONY: signoff signoff-run signoff-floorplan
 
 # Every stage is brought up to date to the GDS and the views first, so that
-# the checks read the final layout. They then run with -k, so that one
+# the checks read the final layout, and the hand-off folder is built and
+# read back from it. They then run with -k, so that one
 # failure hides none of the others and any failure fails the target.
 signoff:
 	$(MAKE) final views
@@ -118,7 +122,7 @@ signoff:
 
 # The configuration reads its layout files from the flow folder of this build
 signoff-run:
-	signoff run signoff/$(DESIGN_TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN_TOP).toml -D flow=$(FLOW_DIR) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-floorplan:
 	python3 scripts/check_floorplan.py $(FINAL_DIR)/$(DESIGN_TOP).def

@@ -83,6 +83,8 @@ check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
 check equiv      make equiv
 check scan       make scan-sim
 check bad_scan   make scan-sim-broken
+check handoff    make handoff handoff-readback
+check bad_handoff make handoff-readback-bad
 
 # ---------------------------------------------------------------------------
 # Own checks of the targets that the sign-off command does not measure
