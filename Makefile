@@ -116,9 +116,13 @@ SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-ne
 # the checks read the final layout, and the hand-off folder is built and
 # read back from it. They then run with -k, so that one
 # failure hides none of the others and any failure fails the target.
+# The layout that the own checks read is named here, because from an empty
+# build the checks' default, taken before the final stage exists and
+# exported, was the placed one.
 signoff:
 	$(MAKE) final views
-	$(MAKE) -k EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v $(SIGNOFF_CHECKS)
+	$(MAKE) -k EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v CHECK_LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP).odb \
+	    $(SIGNOFF_CHECKS)
 
 # The configuration reads its layout files from the flow folder of this build
 signoff-run:
