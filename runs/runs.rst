@@ -38,6 +38,7 @@ Run  Date        Record                          Stage reached        Setup WNS 
 16   2026-12-22  Closed Route, sections 2.6, 5   final, sign-off      +12.0 ps   0           +10.1 ps   0         0      45,469 um2
 17   2026-12-22  Outline, section 3              detailed, stopped    +6.4 ps    0           +12.4 ps   0         257    45,141 um2
 18   2026-12-22  Outline, sections 4, 5          final, sign-off      +15.1 ps   0           +12.8 ps   0         0      45,739 um2
+19   2026-12-22  Release 1.0 Build, section 2    release sign-off     +15.1 ps   0           +12.8 ps   0         0      45,739 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -61,4 +62,6 @@ Runs 17 and 18 are recorded in Closure in the Outline of mws_top. They are
 the first in the outline sized for 62% of the final layout (606.15 x
 121.23 um core). Run 17 gives its figures on the global routes after
 repair and the router's count when it was stopped after seven passes; run
-18 gives the sign-off command's figures, as runs 13 and 16.
+18 gives the sign-off command's figures, as runs 13 and 16. Run 19 is the
+release build of commit 1212c6c from an empty build folder, recorded in
+Release 1.0 Build and Sign-off of mws_top; its layout equals run 18's.

@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. release.rst  release 1.0 of the seam stitcher block
+.. ===========================================================================
+
+==================================
+Lisboa-MWS Release 1.0
+==================================
+
+1. Release
+==========
+
+Release 1.0 of ``mws_top`` is commit efc74d7. It was built at commit
+1212c6c, whose inputs to every result are the same; efc74d7 only names the
+final layout for the own checks in ``make signoff``. From a fresh clone of
+1212c6c with ``build/`` empty, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt every result to the GDS, ran the whole sign-off command held to the
+release bars, the own checks and reports, and built and read back the
+hand-off views. The run is recorded in Release 1.0 Build and Sign-off of
+mws_top (``runs/``). Its layout is identical to that of run 18 (Layout Runs
+of mws_top): the final DEF and netlist equal run 18's byte for byte, and the
+GDS differs only in leaving out the placement blockages (commit 1ca988b).
+
+The release run ended in **SIGNOFF PASS**, 28 checks passed and the record
+of 17 figures equal to run 18's; lock was not applicable in the clone, and
+passes in the project folder. Every own check passed on the final layout.
+
+2. Views
+========
+
+``make handoff`` builds the following views into ``build/handoff/`` from
+the final database, each named in its ``MANIFEST`` with the commit. The
+Integration Notes, section 11, describe each.
+
+======================  ==================================================================
+File                    View
+======================  ==================================================================
+``mws_top.gds``         layout, cells merged; SRAMs as empty cells
+``mws_top.lef``         abstract: pins on M4 and M5, M7 straps as VDD and VSS, M1 to M7
+                        blocked, M8 and M9 free
+``mws_top.v``           final netlist after the ECO, with scan, taps and fillers
+``mws_top_sim.v``       the same without taps and fillers
+``mws_top_ss.lib``      timing model, SS 0.63 V 100 C
+``mws_top_tt.lib``      timing model, TT 0.70 V 25 C
+``mws_top_ff.lib``      timing model, FF 0.77 V 0 C
+``mws_top.spef``        parasitics, one extraction for all three corners
+``mws_top_func.sdc``    stand-alone constraints, mode ``func``
+``mws_top_shift.sdc``   stand-alone constraints, mode ``shift``
+======================  ==================================================================
+
+3. Figures
+==========
+
+The main figures of the release build are given in the following table.
+Each equals run 18's.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Clock                           core_clk 740.7 ps (1.35 GHz), cfg_clk 1481.4 ps
+Setup, worst, SS                +15.1 ps (func), +1,902 ps (shift)
+Hold, worst, FF                 +12.8 ps
+Die                             608.31 x 123.39 um, 75,059 um2
+Utilization                     62.2%, aspect 5.00
+Cells                           99,955 synthesized, 138,799 placed
+SRAMs                           19
+Wire length                     1,120,237 um, 0 router violations
+Port-register skew              13.5 ps for core_clk at SS (37.0 allowed)
+Static IR drop                  0.55% on VSS, 0.45% on VDD (estimate)
+Standard-cell power, TT         59.79 mW full, 56.2% half, 3.9% idle
+SRAM power, TT, estimate        71.8 mW full
+Leakage, SS 100 C, cells        0.806 mW
+Coverage                        99.2% of lines, 98.5% of branches
+Mutants caught                  29 of 30, 20 of 20
+==============================  ==========================================
+
+4. Known Limits
+===============
+
+* The SRAMs have typical-only timing and power views. Every timing figure on
+  a path through them, the SRAM power, the sign-off power and the IR drop
+  are estimates, and the SRAMs are empty cells in the GDS.
+* The timing models' clock-to-output arcs carry no derate and are about 5%
+  optimistic at the receiving end; the chip must derate them by 5% both
+  ways (Integration Notes, section 12).
+* The stand-alone constraints count the port budgets from a register clock
+  pin inside the block, written out. They serve timing of the block's
+  netlist; a chip-level run on the timing models times the ports by the
+  models' arcs, which count from the clock pins.
+* One mutant of the mutation check, an inverted bit of the warp's band
+  setup count, is equivalent and caught by no test (Verification Plan,
+  section 4.6).
+* The sign-off rtl check proves the next state of 17,775 of the 20,010
+  registers and rests the others on random simulation; ``make equiv``
+  proves the whole final netlist equal to the RTL.
+* The LEF abstract's cut-outs at the pins and straps have not been tried in
+  a chip-level route.
+* The block has 99,955 synthesized cells against the plan's estimate of
+  about 80,000.
