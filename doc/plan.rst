@@ -438,6 +438,21 @@ head of a stage. At least 92% of flops are gated, and the idle clock reaches
 only the gates, the port registers and the control state. SRAM chip enables
 are asserted only for real accesses.
 
+The SRAM views charge their clock energy on every clock edge, accessed or
+not, so each of the 19 SRAMs is clocked through a clock gate of its own,
+placed beside the macro and enabled by the macro's chip enable. The gate
+takes the scan mode as its test enable. Every chip enable is formed from
+flops of its unit through a few gates: the solver's vertex memories from its
+phase and step registers, the match lists from the intake's store and the
+solver's list access, and the line buffers from the write and fetch request
+registers. The warp's read of a solution memory is the only access that
+came from another unit, and the solver registers that request before the
+memory. The first vertex of the row then goes to the warp from the memory's
+output without a register, so the latency of section 11 is unchanged. No
+SRAM needed the fallback of a gate on its unit's activity. An assertion in
+each wrapper fails on a clock edge at the macro without its chip enable in
+functional mode.
+
 The three loads are defined on the testbench's activity. Full load is a band
 at one beat a cycle on all three streams. Half load is valid every other cycle
 on all streams. Idle is clocks running with no traffic. Each is standard-cell

@@ -24,17 +24,22 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, which
-# clocks them well before their registers. Their clock pins are taken off
-# before the tree and hung on its register level after it.
+# Each SRAM is clocked through a clock gate of its own. The tree builder
+# would put the gated SRAMs on a macro tree of their own, which clocks them
+# well before their registers, so each gate's clock pin is taken off before
+# the tree and hung on its register level after it.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $inst [$pin getNet]
-  $pin disconnect
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_clocks $inst $gate [$gate_clock getNet]
+  $gate_clock disconnect
 }
 
 # ---------------------------------------------------------------------------
@@ -88,14 +93,16 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from
-# the net that feeds the nearest register leaf of its clock, so it sits at
-# the registers' level of the tree. A register leaf that took SRAM pins as
-# well would slow down under their load.
+# Each SRAM's gate is fed from the net that feeds the nearest register
+# leaf of its clock, so it stands in for a leaf buffer. The gate's x1 drive
+# can't carry the macro's 25 fF clock pin, so a BUFx12 follows it, and the
+# pair puts the SRAM about 8 ps after the registers at SS. Gate and buffer
+# stand just off the macro's pin edge. A register leaf that took SRAM
+# pins as well would slow down under their load.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set hung 0
-foreach {inst net} $sram_clocks {
+foreach {inst gate net} $sram_clocks {
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set feed $net
@@ -114,23 +121,85 @@ foreach {inst net} $sram_clocks {
     }
   }
 
-  # The buffer stands just off the macro's pin edge
   set x [$box xMin]
+  set buffer_width [$sram_buffer getWidth]
+  set gate_width [[$gate getMaster] getWidth]
   if {[$inst getOrient] eq "MY"} {
-    incr x [expr {$dbu * 1}]
+    set buffer_x [expr {$x + $dbu * 1}]
+    set gate_x   [expr {$buffer_x + $buffer_width + $dbu / 2}]
   } else {
-    incr x [expr {-$dbu * 3}]
+    set buffer_x [expr {$x - $dbu * 3}]
+    set gate_x   [expr {$buffer_x - $gate_width - $dbu / 2}]
   }
+  set gated_net [$pin getNet]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$hung]
   set clock_net [odb::dbNet_create $block sram_clock_net_$hung]
-  $buffer setLocation $x [$box yMin]
+  $buffer setLocation $buffer_x [$box yMin]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
+  $pin disconnect
+  [$buffer findITerm A] connect $gated_net
   [$buffer findITerm Y] connect $clock_net
   $pin connect $clock_net
+  $gate setLocation $gate_x [$box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $feed
   incr hung
 }
-puts "SRAM clock pins on leaf buffers of their own: $hung"
+puts "SRAM clock gates on the register level, each with a leaf buffer: $hung"
+
+# The gate and its buffer take longer than a leaf buffer, and a gate far
+# from its leaf comes out later still. A late SRAM clock needs longer hold
+# chains in front of the macro's pins, where the wires are already dense,
+# so a gate more than 25 ps behind the registers' mean at SS moves up the
+# tree a level at a time, twice at most, while the level above is a tree
+# buffer.
+proc clock_pin_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 2 [get_pins $pin_name]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no arrival of core_clk at $pin_name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc report_sram_clocks {sram_clocks label} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival core_clk slow]
+  set offsets {}
+  foreach {inst gate net} $sram_clocks {
+    set pin_name [string map {[ \\[ ] \\]} [$inst getName]/clk]
+    set offset [expr {[clock_pin_arrival $pin_name] - $register_mean}]
+    puts [format "SRAM clock %s: %-64s %+6.1f ps from the registers' mean at SS" \
+      $label [$inst getName] $offset]
+    lappend offsets $offset
+  }
+  return $offsets
+}
+
+# The constraints give the registers' mean arrival only once the tree is
+# marked as built
+global_connect
+set ::clock_tree_built 1
+for {set round 1} {$round <= 2} {incr round} {
+  set offsets [report_sram_clocks $sram_clocks "round $round"]
+  set raised 0
+  foreach {inst gate net} $sram_clocks offset $offsets {
+    if {$offset <= 25.0} {
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    set driver [[$gate_clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $gate_clock disconnect
+    $gate_clock connect $parent
+    incr raised
+  }
+  puts "SRAM clock gates moved one level up the tree in round $round: $raised"
+}
+report_sram_clocks $sram_clocks final
 
 global_connect
 

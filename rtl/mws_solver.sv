@@ -1426,10 +1426,30 @@ module mws_solver (
 
   // Solution memories: the solver owns the seam it is solving and the warp
   // reads the seam it is warping, so the two never meet on one memory.
+  // The warp's request is registered first, so that each memory's clock
+  // gate and pins see only flops. The first vertex then goes out straight
+  // from the memory, which keeps the read latency.
+  logic       request_valid;
+  logic       request_seam;
+  logic [5:0] request_row;
   logic       warp_pending;
   logic [3:0] warp_shift;
-  logic       warp_seam;
   logic       warp_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= sol_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sol_read) begin
+      request_seam <= sol_seam;
+      request_row  <= sol_row;
+    end
+  end
 
   for (genvar index = 0; index < 2; index++) begin : g_solution
     logic       own_here;
@@ -1438,9 +1458,9 @@ module mws_solver (
     logic [5:0] addr;
 
     assign own_here  = own_ce & (seam == index[0]);
-    assign warp_here = sol_read & (sol_seam == index[0]);
+    assign warp_here = request_valid & (request_seam == index[0]);
     assign ce        = own_here | warp_here;
-    assign addr      = own_here ? own_addr : sol_row;
+    assign addr      = own_here ? own_addr : request_row;
 
     mws_sram_64x256 u_solution (
       .clk       (clk),
@@ -1458,14 +1478,8 @@ module mws_solver (
       warp_pending <= 1'b0;
       warp_shift   <= 4'd0;
     end else begin
-      warp_pending <= sol_read;
+      warp_pending <= request_valid;
       warp_shift   <= {warp_shift[2:0], warp_pending};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sol_read) begin
-      warp_seam <= sol_seam;
     end
   end
 
@@ -1476,19 +1490,22 @@ module mws_solver (
     .gated_clk   (warp_clk)
   );
 
-  // The row is registered here and sent one vertex a cycle, so that only
-  // 48 wires cross the view A region to the warp.
-  logic [191:0] warp_rest;
+  // The rest of the row is registered here and sent one vertex a cycle, so
+  // that only 48 wires cross the view A region to the warp.
+  logic [47:0]  warp_vertex;
+  logic [143:0] warp_rest;
 
   always_ff @(posedge warp_clk) begin
     if (warp_pending) begin
-      sol_rdata <= solution_rdata[warp_seam][47:0];
-      warp_rest <= solution_rdata[warp_seam][239:48];
+      warp_vertex <= solution_rdata[request_seam][95:48];
+      warp_rest   <= solution_rdata[request_seam][239:96];
     end else begin
-      sol_rdata        <= warp_rest[47:0];
-      warp_rest[143:0] <= warp_rest[191:48];
+      warp_vertex     <= warp_rest[47:0];
+      warp_rest[95:0] <= warp_rest[143:48];
     end
   end
+
+  assign sol_rdata = warp_pending ? solution_rdata[request_seam][47:0] : warp_vertex;
 
   // ==========================================================================
   // Completion
