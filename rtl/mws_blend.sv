@@ -277,6 +277,14 @@ module mws_blend (
     end
   end
 
+  // Index range of the output FIFO
+  always @(posedge unit_clk) begin
+    if (rst === 1'b0) begin
+      assert (read_slot <= LAST_SLOT)
+        else $error("%m: output FIFO slot past its fourteenth entry");
+    end
+  end
+
   // The tag holds tlast and tuser, so it is reset and never unknown
   always_ff @(posedge unit_clk) begin
     if (rst) begin

@@ -255,6 +255,16 @@ module mws_line_buffer (
   assign head_busy      = next_enable[head_pair] & (fetch_word[0] == head_word[0]);
   assign second_busy    = next_enable[second_pair] & (fetch_word[0] == second_word[0]);
 
+  // Index ranges of the queue and the pairs
+  always @(posedge unit_clk) begin
+    if (rst === 1'b0) begin
+      assert (read_slot <= 3'd6 && second_slot <= 3'd6)
+        else $error("%m: write queue slot past its seventh entry");
+      assert (head_pair <= 2'd2 && second_pair <= 2'd2)
+        else $error("%m: fetch pair past its third entry");
+    end
+  end
+
   assign write_head   = (queue_used != 3'd0) & head_allowed & ~head_busy;
   assign write_second = ~write_head & (queue_used >= 3'd2) & ~gap
                       & second_allowed & ~second_busy;

@@ -14,10 +14,10 @@ CHECK_LINES     := grep -E '^(FIGURE|power|leakage|gating|threshold|Error|\[ERRO
 
 .PHONY: own-checks own-checks-bad
 .PHONY: check-reset-x check-reset-x-netlist check-power check-gating check-threshold
-.PHONY: check-reset-x-bad check-power-bad check-gating-bad check-threshold-bad
+.PHONY: check-reset-x-bad check-power-bad check-gating-bad check-threshold-bad check-assertions-bad
 
 own-checks:     check-reset-x check-power check-gating check-threshold
-own-checks-bad: check-reset-x-bad check-power-bad check-gating-bad check-threshold-bad
+own-checks-bad: check-reset-x-bad check-power-bad check-gating-bad check-threshold-bad check-assertions-bad
 
 # ---------------------------------------------------------------------------
 # Four-state reset
@@ -176,3 +176,12 @@ clock-report:
 	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
 	    $(LAYOUT_CMD) scripts/clock_arrivals.tcl > $(CHECK_DIR)/clock_arrivals.log 2>&1; \
 	    status=$$?; grep '^clock' $(CHECK_DIR)/clock_arrivals.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# RTL assertions
+# ---------------------------------------------------------------------------
+
+# The assertions run in every bench run, and must each fail the workload
+# run on a copy of the RTL with its planted fault.
+check-assertions-bad:
+	scripts/assertions_bad.sh $(CHECK_DIR)/assertions
