@@ -15,7 +15,7 @@ it. Runs are those of Lisboa-MWS Verification Plan, section 4. DR-1 to DR-13
 come from the first review, and DR-14 to DR-17 from a second reading of the
 same plan. DR-18 to DR-20 come from the review of the later change that
 filters each row in its line-buffer pair and sends the solution one vertex a
-cycle.
+cycle. DR-21 to DR-23 come from the review of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,44 @@ cycle.
        26,032) / 0.62 = 65,500 um2 or 572 x 114.5 um at 5:1, and give the
        filter cost as measured.
      - floorplan check (core size and aspect)
+   * - DR-21
+     - The flow's final timing and the sign-off command differ by 8.7 ps
+       on run 18's worst path, and the flow is the optimistic one for hold
+       at FF, by up to 8.5 ps. On the same endpoint sign-off is 9.9 ps
+       better for setup: 4.5 ps come from the layout tool's own
+       extraction, which gives 6.9% more net capacitance than sign-off's
+       extraction with the same rules, and 5.4 ps from the layout tool's
+       model of gate inputs that switch together. The flow also read the
+       constraints before the parasitics, so each port budget took its
+       reference register on bare wires, and input ports came out about
+       6 ps better than at sign-off.
+     - Minor
+     - The final stage extracts its parasitics as sign-off does and reads
+       the SPEF, the constraints and the SPEF again, as sign-off does. The
+       ECO stage reads the constraints again after its extraction. The
+       joint-input model is kept, since it is only pessimistic.
+     - run 18's database timed again with the change (hold equal to
+       sign-off's, setup within 0.9 ps on near-critical endpoints); run 20
+       flow against sign-off (Power Recovery in mws_top).
+   * - DR-22
+     - Reads of next_enable and queue_data in the line buffer and of
+       fifo_data and fifo_tag in the blend can pass the end of their 3, 7
+       and 14 entries by their index widths, where the netlist gives any
+       value.
+     - Minor
+     - Assertions on the indices in both units show that no index passes
+       its last entry.
+     - all nine bench runs; check-assertions-bad raises each assertion on
+       an index counted past its end.
+   * - DR-23
+     - The timing models' clock-to-output arcs carry no derate, about 5%
+       optimistic against flat timing.
+     - Minor
+     - The model writer carries the derates into the setup, hold, minimum
+       period and pulse-width arcs, but never into clock-to-output or
+       clock-tree arcs, with or without them. The Integration Notes keep
+       the weakness and the 5% late and early cell derate that the chip
+       must apply to the block's output arcs only.
+     - models at SS written with no, single and double derates compared
+       arc by arc (Power Recovery in mws_top).
+

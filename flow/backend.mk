@@ -15,7 +15,8 @@ export ROUTE_SETUP_BAR_PS
 cts:   $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 eco:   $(FLOW_DIR)/eco.odb
-final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png
+final: $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).png \
+       $(FLOW_DIR)/reports/final_slack.txt
 gds:   $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 # ---------------------------------------------------------------------------
@@ -37,13 +38,24 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/corner
 	$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
 # ---------------------------------------------------------------------------
-# Final database, netlist and parasitics
+# Final database, netlist, parasitics and timing
 # ---------------------------------------------------------------------------
 
 $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).def $(FINAL_DIR)/$(DESIGN_TOP).v &: \
-    $(FLOW_DIR)/eco.odb flow/final.tcl flow/corners.tcl
+    $(FLOW_DIR)/eco.odb flow/final.tcl
 	mkdir -p $(FINAL_DIR)
 	$(LAYOUT_CMD) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+
+# OpenROAD extracts from the DEF, as sign-off does
+$(FINAL_DIR)/$(DESIGN_TOP).spef: $(FINAL_DIR)/$(DESIGN_TOP).def flow/final_parasitics.tcl
+	openroad -no_init -no_splash -threads $(BACKEND_THREADS) -exit flow/final_parasitics.tcl 2>&1 | \
+	    tee $(LOG_DIR)/final_parasitics.log
+	test -s $@
+
+$(FLOW_DIR)/reports/final_slack.txt: private THREADS = $(BACKEND_THREADS)
+$(FLOW_DIR)/reports/final_slack.txt: $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP).spef \
+    $(SDC_FILES) flow/final_timing.tcl flow/corners.tcl
+	$(LAYOUT_CMD) flow/final_timing.tcl 2>&1 | tee $(LOG_DIR)/final_timing.log
 
 # ---------------------------------------------------------------------------
 # GDS

@@ -49,6 +49,13 @@ if {![file exists $rules]} {
   error "extraction rules $rules not found"
 }
 extract_parasitics -for_timing -ext_model_file $rules
+
+# Each port budget takes as its reference the register nearest the mean
+# clock arrival when the constraints are read. Read on bare wires, that
+# choice left the input ports' paths about 6 ps better here than at
+# sign-off, so the constraints are read again on the extracted wires.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 write_slack $report_dir/eco_slack.txt w
 
 # Slew, capacitance and fanout misses on the routed wires. Long nets such

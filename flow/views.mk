@@ -17,19 +17,12 @@ export VIEW_DATABASE VIEW_DIR VIEW_SPEF
 views: $(VIEW_FILES)
 
 # ---------------------------------------------------------------------------
-# Abstract and parasitics
+# Abstract
 # ---------------------------------------------------------------------------
 
 $(FINAL_DIR)/$(DESIGN_TOP).lef: $(VIEW_DATABASE) flow/views.tcl
 	mkdir -p $(LOG_DIR)
 	VIEW=abstract $(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_abstract.log
-	test -s $@
-
-# The final stage extracts the same parasitics for its own reports, so this
-# rule runs only where that file is missing or out of date
-$(FINAL_DIR)/$(DESIGN_TOP).spef: $(VIEW_DATABASE) flow/views.tcl
-	mkdir -p $(LOG_DIR)
-	VIEW=parasitics $(LAYOUT_CMD) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_parasitics.log
 	test -s $@
 
 # ---------------------------------------------------------------------------

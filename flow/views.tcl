@@ -1,5 +1,5 @@
 # ===========================================================================
-# views.tcl  abstract, netlist, parasitics and timing views of mws_top
+# views.tcl  abstract, netlist and timing views of mws_top
 # ===========================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -30,20 +30,6 @@ if {$view eq "abstract"} {
 if {$view eq "netlist"} {
   write_verilog $view_dir/$top.v
   write_verilog -remove_cells {TAPCELL* FILLER*} $view_dir/${top}_sim.v
-  exit
-}
-
-# ---------------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------------
-
-if {$view eq "parasitics"} {
-  set rules $platform/rcx_patterns.rules
-  if {![file exists $rules]} {
-    error "extraction rules $rules not found"
-  }
-  extract_parasitics -ext_model_file $rules
-  write_spef $view_dir/$top.spef
   exit
 }
 

@@ -7,7 +7,7 @@ import argparse
 import re
 import sys
 
-# The four lines that final.tcl writes, in this order
+# The four lines that final_timing.tcl writes, in this order
 FIELDS = [
     ("worst slack max", "setup_wns_ps"),
     ("tns max",         "setup_tns_ps"),
