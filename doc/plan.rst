@@ -453,6 +453,19 @@ SRAM needed the fallback of a gate on its unit's activity. An assertion in
 each wrapper fails on a clock edge at the macro without its chip enable in
 functional mode.
 
+The equality-bit FIFO of Energy Reduction in Queues and Stacks by Adaptive
+Bitwidth Compression (sections 2 and 3) was weighed on the blend's output
+FIFO and on the line buffers' write queues, with one 10-bit component to a
+field, each field behind a clock gate of its own and an equality bit stored
+per field. It is not used. Pixel components rarely repeat from one beat to
+the next (0.9% of the blend's fields and none of the write queues' fields
+in the half-load window), so the scheme saves almost nothing, while its
+reference registers, equality bits and field gates raised standard-cell
+power at half load by 0.76 mW (2.2%) on the blend alone and by 3.96 mW
+(11.8%) on the write queues alone. The write queues alone also took the
+final layout to 63.1% utilization, outside the outline. The figures are
+given in the record Power Recovery in mws_top.
+
 The three loads are defined on the testbench's activity. Full load is a band
 at one beat a cycle on all three streams. Half load is valid every other cycle
 on all streams. Idle is clocks running with no traffic. Each is standard-cell

@@ -20,9 +20,10 @@ read_def $final_dir/$top.def
 # ---------------------------------------------------------------------------
 
 # The technology LEF gives the cuts no resistance. These are the platform's
-# values from setRC.tcl, in ohms, with V9 taken as V8, as sign-off sets them.
+# values from setRC.tcl, in ohms, as sign-off sets them, for the cuts up to
+# V6, the last between the block's layers.
 set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
   [$tech findLayer $layer] setResistance $ohms
 }
 

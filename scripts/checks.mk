@@ -167,6 +167,24 @@ strip-paths:
 	    $(LAYOUT_CMD) scripts/strip_paths.tcl > $(CHECK_DIR)/strip_paths.log 2>&1; \
 	    status=$$?; grep '^strip' $(CHECK_DIR)/strip_paths.log; exit $$status
 
+# Each SRAM's clock gate enable, pins, read paths and clock arrival at SS,
+# a report for the run records. SRAM_STAGE picks the database: place with
+# ideal clocks, cts, or final with its parasitics.
+.PHONY: sram-paths
+
+SRAM_STAGE ?= final
+
+sram-paths:
+	mkdir -p $(CHECK_DIR)
+	case $(SRAM_STAGE) in \
+	  place) export SRAM_LAYOUT=$(FLOW_DIR)/place.odb SRAM_CLOCKS=ideal ;; \
+	  cts)   export SRAM_LAYOUT=$(FLOW_DIR)/cts.odb ;; \
+	  final) export SRAM_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb SRAM_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef ;; \
+	  *)     echo "sram: unknown stage $(SRAM_STAGE)"; exit 1 ;; \
+	esac; \
+	$(LAYOUT_CMD) scripts/sram_paths.tcl > $(CHECK_DIR)/sram_paths_$(SRAM_STAGE).log 2>&1; \
+	    status=$$?; grep '^sram' $(CHECK_DIR)/sram_paths_$(SRAM_STAGE).log; exit $$status
+
 # Insertion delay and spread of each clock tree at SS and FF, a report for
 # the integration notes
 .PHONY: clock-report
