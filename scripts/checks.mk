@@ -109,6 +109,8 @@ power-leakage:
 check-power-bad: power-netlist $(POWER_DIR)/workload.window
 	! POWER_LOADS=tests/cases/power_bad/loads.txt $(POWER_REPORT) > $(POWER_DIR)/bad.log 2>&1
 	grep -q '^power: idle is 100.0% of full load' $(POWER_DIR)/bad.log
+	grep -q '^power: SRAM estimate at idle is' $(POWER_DIR)/bad.log
+	grep -q '^power: SRAM estimate at half load is 100.0% of full load' $(POWER_DIR)/bad.log
 	! POWER_LOADS=tests/cases/power_bad/clocks.txt $(POWER_REPORT) > $(POWER_DIR)/bad_nets.log 2>&1
 	grep -q '^power: only 0.00% of the nets were found in tests/cases/power_bad/clocks.vcd' $(POWER_DIR)/bad_nets.log
 

@@ -1,5 +1,5 @@
 # ===========================================================================
-# power_report.tcl  standard-cell power at idle, half and full load
+# power_report.tcl  power at idle, half and full load
 # ===========================================================================
 
 set layout       $::env(POWER_LAYOUT)
@@ -7,9 +7,11 @@ set spef         $::env(POWER_SPEF)
 set activity_dir $::env(POWER_ACTIVITY)
 set lib_dir      $::env(PLATFORM_DIR)/lib/NLDM
 
-# Targets as a share of full load
-set idle_limit_pct 15.0
-set half_limit_pct 60.0
+# Targets as a share of full load, and the SRAM estimate's own targets
+set idle_limit_pct      15.0
+set half_limit_pct      60.0
+set sram_idle_limit_mw  3.0
+set sram_half_limit_pct 60.0
 
 # Least share of the layout's nets that must take their activity from a dump
 set net_limit_pct  99.0
@@ -177,6 +179,7 @@ foreach {load run} $runs {
   set macro_mw [expr {1000.0 * [lindex $groups 19]}]
   set pad_mw   [expr {1000.0 * [lindex $groups 23]}]
   set cell_mw($load) [expr {$total_mw - $macro_mw - $pad_mw}]
+  set sram_mw($load) $macro_mw
   puts [format "power: %s load, sequential %.3f, combinational %.3f, clock %.3f mW, SRAM macros %.3f mW left out" \
     $load [expr {1000.0 * [lindex $groups 7]}] [expr {1000.0 * [lindex $groups 11]}] \
     [expr {1000.0 * [lindex $groups 15]}] $macro_mw]
@@ -209,8 +212,22 @@ if {$half_pct > $half_limit_pct} {
   puts [format "power: half load is %.1f%% of full load, target %.0f%%" $half_pct $half_limit_pct]
   set missed 1
 }
+
+# The SRAM views charge energy on every clock edge, so these hold each
+# SRAM's clock to its accesses
+set sram_half_pct [expr {100.0 * $sram_mw(half) / $sram_mw(full)}]
+puts [format "FIGURE power_sram_half_ratio_pct %.1f" $sram_half_pct]
+if {$sram_mw(idle) > $sram_idle_limit_mw} {
+  puts [format "power: SRAM estimate at idle is %.3f mW, target %.1f mW" $sram_mw(idle) $sram_idle_limit_mw]
+  set missed 1
+}
+if {$sram_half_pct > $sram_half_limit_pct} {
+  puts [format "power: SRAM estimate at half load is %.1f%% of full load, target %.0f%%" \
+    $sram_half_pct $sram_half_limit_pct]
+  set missed 1
+}
 if {$missed} {
   exit 1
 }
-puts "power: both ratios within target"
+puts "power: both ratios and the SRAM estimate within target"
 exit 0
