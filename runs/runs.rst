@@ -39,6 +39,13 @@ Run  Date        Record                          Stage reached        Setup WNS 
 17   2026-12-22  Outline, section 3              detailed, stopped    +6.4 ps    0           +12.4 ps   0         257    45,141 um2
 18   2026-12-22  Outline, sections 4, 5          final, sign-off      +15.1 ps   0           +12.8 ps   0         0      45,739 um2
 19   2026-12-22  Release 1.0 Build, section 2    release sign-off     +15.1 ps   0           +12.8 ps   0         0      45,739 um2
+20   2026-12-23  Power Recovery, section 1.3     global route, stop   +16.4 ps   0           +15.0 ps   1         n/a    45,003 um2
+21   2026-12-23  Power Recovery, section 5       ECO                  +13.0 ps   0           +13.7 ps   0         0      not kept
+22   2026-12-23  Power Recovery, section 3       final, GDS           +0.6 ps    0           +14.4 ps   0         0      45,246 um2
+23   2026-12-23  Power Recovery, sections 3, 6   final, sign-off      +11.5 ps   0           +14.4 ps   0         0      45,244 um2
+24   2026-12-23  Power Recovery, section 2       final, GDS           +16.6 ps   0           +13.3 ps   0         0      not kept
+25   2026-12-23  Power Recovery, section 2       final, GDS           +1.6 ps    0           +12.2 ps   0         0      not kept
+26   2026-12-23  Power Recovery, section 2       final, GDS           +8.5 ps    0           +14.3 ps   0         0      not kept
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -65,3 +72,14 @@ repair and the router's count when it was stopped after seven passes; run
 18 gives the sign-off command's figures, as runs 13 and 16. Run 19 is the
 release build of commit 1212c6c from an empty build folder, recorded in
 Release 1.0 Build and Sign-off of mws_top; its layout equals run 18's.
+
+Runs 20 to 26 are recorded in Power Recovery in mws_top. Runs 20 to 23
+build release 1.1, whose SRAMs each take their clock through a gate of
+their own. Run 20 gives the tree's figures, since global routing stopped on
+one gcell edge over capacity; run 21 the ECO stage's own figures; run 22
+the final timing with the flow's new extraction; and run 23 the sign-off
+command's figures. Runs 24 to 26 weigh the equality-bit FIFO on release
+1.0's RTL (both queues, the blend's FIFO alone, the write queues alone)
+with the flow's figures from before its new extraction; their cell areas
+are given in the record.
+
