@@ -7,9 +7,9 @@ Lisboa-MWS Integration Notes
 ==================================
 
 These notes give what a chip team needs to place and connect ``mws_top``.
-Every figure comes from the final layout of run 18 (commit 95dc97b; Layout
-Runs of mws_top) and its whole sign-off run, unless a section names another
-source. The port list and the register map are specified in Lisboa-MWS
+Every figure comes from the final layout of run 23 (release 1.1, built
+from commit 1cfe379; Layout Runs of mws_top) and its whole sign-off run,
+unless a section names another source. The port list and the register map are specified in Lisboa-MWS
 Ports and Registers, and the function in Lisboa-MWS Mesh-Warp Seam
 Stitcher.
 
@@ -26,7 +26,7 @@ Item                    Value
 ======================  ======================================================
 Die                     608.31 x 123.39 um, 75,059 um2, from (0, 0)
 Core                    606.15 x 121.23 um from (1.08, 1.08), 449 rows of 0.27 um
-Utilization             62.2%, cells and SRAMs over the core
+Utilization             61.6%, cells and SRAMs over the core
 SRAMs                   19, upright in one row along the south half of the strip
 Routing layers          M1 to M7 for signals and the block's grid
 Left to the chip        M8 and M9, over the whole die
@@ -80,20 +80,19 @@ early and late arrival, in the following table.
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 Clock     Corner  Sinks        Least   Mean         Most    Spread       Port skew
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
-core_clk  SS      19,048 regs  492.9   505.9 ps     551.1   58.2 ps      13.5 ps
-core_clk  SS      19 SRAMs     518.9   532.9 ps     570.0   51.1 ps
-core_clk  FF      19,048 regs  303.5   316.8 ps     335.6   32.1 ps      12.6 ps
-core_clk  FF      19 SRAMs     318.1   331.0 ps     346.5   28.4 ps
-cfg_clk   SS      151 regs     547.7   555.3 ps     558.3   10.6 ps      1.8 ps
-cfg_clk   FF      151 regs     320.3   324.5 ps     326.2   5.9 ps       1.6 ps
+core_clk  SS      19,015 regs  514.0   529.8 ps     558.1   44.1 ps      22.7 ps
+core_clk  SS      19 SRAMs     511.3   526.3 ps     540.3   29.0 ps
+core_clk  FF      19,015 regs  323.1   333.5 ps     355.1   32.0 ps      11.6 ps
+core_clk  FF      19 SRAMs     326.6   333.3 ps     344.3   17.8 ps
+cfg_clk   SS      151 regs     570.0   581.1 ps     582.9   12.9 ps      1.1 ps
+cfg_clk   FF      151 regs     333.1   339.7 ps     341.4   8.3 ps       1.2 ps
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 
 Port skew is the sign-off clocks check's figure: the greatest distance of a
 register on a port path from the mean arrival of its clock (at most 37.0 ps
 for core_clk and 74.1 ps for cfg_clk). The sign-off command's mean
-arrivals, which leave out registers behind clock gates' own outputs, are
-512.4 ps (core_clk) and 554.2 ps (cfg_clk) at SS and 323.2 and 323.9 ps at
-FF. The chip's clock tree must deliver both clocks to the block's pins
+arrivals are 529.9 ps (core_clk) and 581.7 ps (cfg_clk) at SS and 333.5 and
+339.8 ps at FF, within 0.6 ps of the table's. The chip's clock tree must deliver both clocks to the block's pins
 aligned; the block's own insertion delay is inside its timing views.
 
 4. Resets
@@ -162,46 +161,54 @@ grid on M5 over each SRAM. The chip is expected to cross the M7 straps with
 its own M8 and M9 straps, and to connect them at every crossing.
 
 The sign-off IR check fed each M7 strap at the supply over its whole length
-and took the workload's power at TT (165.2 mW, of it 106.5 mW the SRAMs'
-estimate from their Liberty power): the static drop was 0.45% on VDD and
-0.55% on VSS, against 3% per rail. The chip's own M8 and M9 grid and its
+and took the workload's power at TT (116.6 mW, of it 25.1 mW the SRAMs'
+estimate from their Liberty power): the static drop was 0.43% on VDD and
+0.55% on VSS, against 3% per rail. Release 1.0 drew 165.2 mW there, 106.5
+mW of it in the SRAMs. The chip's own M8 and M9 grid and its
 bumps add their drop on top.
 
 6.2 Power at idle, half and full load
 -------------------------------------
 
-``make check-power`` simulates the final netlist of run 18 in each load of
-the specification (full: a band at one beat a cycle on all three streams;
+``make check-power`` simulates the final netlist in each load of the
+specification (full: a band at one beat a cycle on all three streams;
 half: valid every other cycle on all streams; idle: clocks running, no
 traffic), reads the activity of a window of 4,096 core_clk cycles into the
 routed layout with its parasitics, and reports the power at TT (0.70 V,
-25 C). It gives the following figures, in mW.
+25 C). The following table gives release 1.0 (run 18, commit 95dc97b)
+and release 1.1 (run 23, commit 1cfe379) side by side, in mW.
 
-==================================  ========  ========  ========
-Group                               Full      Half      Idle
-==================================  ========  ========  ========
-Sequential, internal                20.850    11.322    0.702
-Sequential, switching               2.946     1.531     0.000
-Combinational, internal             7.240     3.883     0.000
-Combinational, switching            13.672    7.284     0.000
-Clock network, internal             7.128     4.728     0.814
-Clock network, switching            7.852     4.734     0.678
-Leakage of the three groups         0.101     0.102     0.130
-**Standard cells**                  59.788    33.584    2.323
-Share of full load                  100%      56.2%     3.9%
-Target                                        60%       15%
-SRAMs, estimate                     71.819    71.674    27.871
-**Total, estimate**                 131.607   105.258   30.194
-==================================  ========  ========  ========
+==============================  =======  =======  =======  =======  =======  =======
+Group                           1.0      1.0      1.0      1.1      1.1      1.1
+                                full     half     idle     full     half     idle
+==============================  =======  =======  =======  =======  =======  =======
+Sequential, internal            20.850   11.322   0.702    20.785   11.289   0.716
+Sequential, switching           2.946    1.531    0.000    2.968    1.525    0.000
+Combinational, internal         7.240    3.883    0.000    7.008    3.763    0.000
+Combinational, switching        13.672   7.284    0.000    12.924   6.855    0.000
+Clock network, internal         7.128    4.728    0.814    6.636    4.319    0.818
+Clock network, switching        7.852    4.734    0.678    7.268    4.266    0.603
+Leakage of the three groups     0.101    0.102    0.130    0.098    0.098    0.123
+**Standard cells**              59.788   33.584   2.323    57.688   32.115   2.261
+Share of full load              100%     56.2%    3.9%     100%     55.7%    3.9%
+SRAMs, internal                 69.240   69.160   25.422   22.582   11.275   0.000
+SRAMs, switching                0.130    0.065    0.000    0.122    0.061    0.000
+SRAMs, leakage                  2.449    2.449    2.449    2.449    2.449    2.449
+**SRAMs, estimate**             71.819   71.674   27.871   25.153   13.785   2.449
+**Total, estimate**             131.607  105.258  30.194   82.841   45.900   4.710
+==============================  =======  =======  =======  =======  =======  =======
 
-The own power check decides the two ratios on the standard cells alone. The
-SRAMs' figures are estimates from their typical Liberty power, which charges
-a fixed energy on every clock edge whether or not the SRAM is enabled, so
-they change little between full and half load. Their leakage, 2.449 mW, is
-in the same figures. ``make power-leakage`` reads the slow corner's
-libraries (0.63 V, 100 C) for the leakage alone: 0.806 mW for the standard
-cells (0.230 sequential, 0.487 combinational, 0.089 clock network), about
-eight times the 0.102 mW at TT. The SRAMs have no slow view, so their 2.449
+The own power check decides the two ratios on the standard cells alone
+(targets 15% at idle and 60% at half load). The SRAMs' figures are
+estimates from their typical Liberty power, which charges a fixed energy on
+every clock edge whether or not the SRAM is enabled. In release 1.0 every
+SRAM was clocked on every cycle of its clock, so its figure hardly changed
+with the load. In release 1.1 each SRAM has a clock gate of its own,
+enabled by its chip enable, so the SRAMs draw their leakage alone at idle
+and 54.8% of their full-load figure at half load. ``make power-leakage`` reads the slow corner's libraries (0.63 V,
+100 C) for the leakage alone: 0.773 mW for the standard cells of release
+1.1 (0.222 sequential, 0.463 combinational, 0.088 clock network), about
+eight times the figure at TT. The SRAMs have no slow view, so their 2.449
 mW is the typical figure again.
 
 7. Keep-outs
@@ -216,12 +223,13 @@ of M1 to M7 to the die edge, and may route M8 and M9 anywhere over it.
 
 scan_mode and scan_en are held at 0 in functional mode. In mode ``shift``
 both clocks run at 200 MHz, scan_mode and scan_en are held at 1, and 16
-chains of 1,199 or 1,200 flops shift from scan_in[i] to scan_out[i]. Each
+chains of 1,197 or 1,198 flops shift from scan_in[i] to scan_out[i]. Each
 chain starts and ends on a flop beside its ports at the west edge. Each
 scan_out is gated by scan_mode and stays low in functional mode. The chains
 invert between flops, because the ASAP7 scan flop has only an inverted
 output. scan_mode makes each reset synchronizer pass its reset port straight
-through and holds every SRAM chip enable low. Logic behind a closed clock
+through, holds every SRAM chip enable low and opens every SRAM's clock
+gate. Logic behind a closed clock
 gate then resets from the second edge of the reset, so the four-cycle
 minimum applies in scan mode too. ``make scan-sim`` flushes every chain of
 the final netlist.
@@ -310,36 +318,36 @@ The SS model was compared with flat timing of the same ports: the final
 netlist with its parasitics, the SS cell libraries and the functional
 constraints of sign-off. The model was read at the flat run's slews at each
 port and at the 4 fF output load. ``make handoff-readback`` writes the
-comparison; on run 18's database it gave the following table. None of
+comparison; on run 23's database it gave the following table. None of
 these ports has a path through an SRAM.
 
 =================  ===============  ===================  ==========  =========  ===============
 Port               Interface        Arc                  Model (ps)  Flat (ps)  Difference (ps)
 =================  ===============  ===================  ==========  =========  ===============
-s_pix_a_tdata[0]   pixel inputs     setup                -222.0      -204.2     -17.8
-s_pix_a_tdata[0]   pixel inputs     hold                 367.9       384.4      -16.5
-s_pix_b_tvalid     pixel inputs     setup                -214.1      -192.4     -21.7
-s_pix_b_tvalid     pixel inputs     hold                 360.6       373.3      -12.7
-s_pix_a_tready     pixel inputs     clock to output max  739.4       786.4      -47.0
-s_pix_a_tready     pixel inputs     clock to output min  695.7       669.0      +26.7
-s_match_tdata[58]  matches          setup                -186.3      -168.9     -17.4
-s_match_tdata[58]  matches          hold                 334.3       351.2      -16.9
-s_match_tready     matches          clock to output max  711.6       757.2      -45.6
-s_match_tready     matches          clock to output min  669.3       644.0      +25.3
-m_pix_tready       output pixels    setup                -162.6      -143.2     -19.4
-m_pix_tready       output pixels    hold                 385.8       401.6      -15.8
-m_pix_tdata[0]     output pixels    clock to output max  722.0       780.5      -58.6
-m_pix_tdata[0]     output pixels    clock to output min  664.9       648.9      +16.0
-m_pix_tvalid       output pixels    clock to output max  717.6       775.6      -57.9
-m_pix_tvalid       output pixels    clock to output min  671.5       654.2      +17.3
-s_axil_awaddr[2]   register access  setup                -321.7      -291.2     -30.5
-s_axil_awaddr[2]   register access  hold                 450.3       459.0      -8.7
-s_axil_wdata[0]    register access  setup                -288.3      -257.7     -30.6
-s_axil_wdata[0]    register access  hold                 421.7       430.2      -8.6
-s_axil_rdata[0]    register access  clock to output max  729.4       778.7      -49.3
-s_axil_rdata[0]    register access  clock to output min  696.3       671.0      +25.3
-irq                interrupt        clock to output max  724.7       783.0      -58.3
-irq                interrupt        clock to output min  696.7       677.8      +18.9
+s_pix_a_tdata[0]   pixel inputs     setup                -200.7      -177.8     -22.9
+s_pix_a_tdata[0]   pixel inputs     hold                 334.1       346.2      -12.2
+s_pix_b_tvalid     pixel inputs     setup                -235.2      -215.6     -19.6
+s_pix_b_tvalid     pixel inputs     hold                 379.0       393.8      -14.8
+s_pix_a_tready     pixel inputs     clock to output max  745.1       793.7      -48.6
+s_pix_a_tready     pixel inputs     clock to output min  697.4       671.7      +25.7
+s_match_tdata[58]  matches          setup                -197.2      -180.1     -17.1
+s_match_tdata[58]  matches          hold                 363.8       381.0      -17.3
+s_match_tready     matches          clock to output max  752.8       800.5      -47.7
+s_match_tready     matches          clock to output min  707.4       680.4      +27.0
+m_pix_tready       output pixels    setup                -173.8      -148.9     -24.9
+m_pix_tready       output pixels    hold                 414.8       427.0      -12.3
+m_pix_tdata[0]     output pixels    clock to output max  702.0       758.4      -56.4
+m_pix_tdata[0]     output pixels    clock to output min  650.2       633.6      +16.6
+m_pix_tvalid       output pixels    clock to output max  743.1       803.2      -60.0
+m_pix_tvalid       output pixels    clock to output min  682.4       665.3      +17.1
+s_axil_awaddr[2]   register access  setup                -315.7      -285.4     -30.2
+s_axil_awaddr[2]   register access  hold                 454.6       463.5      -9.0
+s_axil_wdata[0]    register access  setup                -348.0      -317.5     -30.4
+s_axil_wdata[0]    register access  hold                 480.6       489.4      -8.7
+s_axil_rdata[0]    register access  clock to output max  759.9       809.1      -49.2
+s_axil_rdata[0]    register access  clock to output min  721.5       693.9      +27.6
+irq                interrupt        clock to output max  758.9       806.8      -47.9
+irq                interrupt        clock to output min  724.4       695.8      +28.6
 =================  ===============  ===================  ==========  =========  ===============
 
 The setup and hold arcs of the model leave out the clock uncertainty, which
@@ -351,15 +359,18 @@ core_clk, 30 ps on cfg_clk) less the clock driver and plus the data driver,
 and its hold figures lower by the hold uncertainty of 8 ps plus the clock
 driver and less the data driver.
 
-The clock-to-output arcs of the model carry no timing derate, while the flat
-timing applies sign-off's 5% late and early derates. A flat run without
-derates, on the database of run 16, agreed with the model within 11 ps on
-four of these ports, which is the driving cell on the clock port. The
-model's late arcs are therefore about 5% (45 to 59 ps) shorter and its early
-arcs about 4% longer than the block's own timing at SS, which is optimistic
-for both setup and hold at the receiving end. **The chip must derate the
-model's output arcs by 5% in both directions**, or keep that margin at the
-block's outputs.
+The model writer carries the block's 5% timing derates into the setup,
+hold, minimum-period and pulse-width arcs, but not into the clock-to-output
+arcs. Models of run 18 written with no derate, with sign-off's derates and
+with them doubled had the same clock-to-output arcs to the picosecond, while
+their setup arcs moved with the derate (record Power Recovery in mws_top,
+section 4). The model's late output arcs are therefore about 5% (45 to 60
+ps) shorter and its early output arcs about 4% longer than the block's own
+timing at SS, which is optimistic for both setup and hold at the receiving
+end. **The chip must derate the model's clock-to-output arcs by 5% late and
+early**, for example by a cell-delay derate on the block's instance, or
+keep that margin at the block's outputs. It must not derate the model's
+setup and hold arcs again, since they hold the block's derates already.
 
 13. Known Weaknesses and Estimates
 ==================================
@@ -367,9 +378,13 @@ block's outputs.
 * The SRAMs have typical-only timing and power views. Every timing figure
   on a path through them, the SRAM power, the sign-off power and the IR drop
   are estimates.
-* The timing models' clock-to-output arcs carry no derate (section 12).
-* The model of cfg_clk gives a minimum period of 743.7 ps, against its
-  1481.4 ps period; the cause was not looked into.
+* The timing models' clock-to-output arcs carry no derate, and the chip
+  must apply 5% to them (section 12).
+* The SS model gives cfg_clk a minimum period of 798.1 ps and core_clk
+  one of 726.9 ps, each from the longest path between the clock's own
+  registers with the block's derates and without the clock uncertainty.
+  Release 1.0's notes gave cfg_clk 743.7 ps, the figure without derates;
+  its SS model said 787.7 ps.
 * The SDC read-back runs at SS only, on the simulation netlist, because taps
   and fillers have no timing view. The full netlist with taps and fillers is
   not read back by any tool, and the GDS is not read back by a make target.
