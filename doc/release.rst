@@ -1,13 +1,104 @@
 .. ===========================================================================
-.. release.rst  release 1.0 of the seam stitcher block
+.. release.rst  releases of the seam stitcher block
 .. ===========================================================================
 
 ==================================
-Lisboa-MWS Release 1.0
+Lisboa-MWS Releases
 ==================================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+1.1 Build
+---------
+
+Release 1.1 of ``mws_top`` is commit d1b8006, at which it was built. The
+commits after it change only documents and records. From a fresh clone of
+d1b8006 with ``build/`` empty and the locked limits beside it, ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` rebuilt every result to the
+GDS, ran the whole sign-off command held to the release bars, the own
+checks and reports, and built and read back the hand-off views. The run is
+recorded in Release 1.1 Build and Sign-off of mws_top (``runs/``).
+
+The release run ended in **SIGNOFF PASS**: 29 checks passed, the lock
+check among them, and the record of 17 figures equal to run 23's. Its
+final DEF and netlist equal run 23's byte for byte, and every own check
+passed on the final layout.
+
+1.2 Changes from release 1.0
+----------------------------
+
+The changes are listed in the following table.
+
+==================================  ===================================================================
+Change                              Effect
+==================================  ===================================================================
+Each SRAM clocked through a clock   SRAM estimate at idle 27.87 to 2.45 mW (their leakage), at half
+gate of its own, enabled by its     load 71.67 to 13.79 mW (54.8% of full load), at full load 71.82 to
+chip enable                         25.15 mW; an assertion in each wrapper fails on an edge without
+                                    the chip enable
+Warp's read request registered in   every SRAM gate and pin sees only flops; read latency unchanged
+the solver, first vertex straight
+from the memory
+SRAM gates hung at the registers'   SRAM clocks -18.5 to +10.5 ps from the registers' mean at SS
+level of the tree                   (release 1.0: +12.9 to +64.0 ps)
+Index assertions in the line        review finding DR-22 covered in every bench run
+buffer and the blend
+Final parasitics extracted as       flow's final hold equal to sign-off's, final setup +9.8 ps against
+sign-off extracts them; the ECO     sign-off's +11.5 ps (DR-21)
+stage reads its constraints on
+extracted wires
+SRAM estimate held by the power     at most 3.0 mW at idle and 60% of full load at half load
+check
+Equality-bit stream FIFO weighed    set aside: half-load power rose by 0.76 to 3.96 mW
+==================================  ===================================================================
+
+The ports, registers, outline, pins and views are those of release 1.0.
+The timing models still carry no derate on their clock-to-output arcs,
+since the model writer cannot carry one there (DR-23), and the chip must
+apply 5% to them.
+
+1.3 Figures
+-----------
+
+The main figures of release 1.1 are given in the following table.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Clock                           core_clk 740.7 ps (1.35 GHz), cfg_clk 1481.4 ps
+Setup, worst, SS                +11.5 ps (func), +1,804 ps (shift)
+Hold, worst, FF                 +14.4 ps
+Die                             608.31 x 123.39 um, 75,059 um2
+Utilization                     61.6%, aspect 5.00
+Cells                           100,102 synthesized, 132,897 placed
+SRAMs                           19, each behind a clock gate of its own
+Wire length                     1,103,030 um, 0 router violations
+Port-register skew              22.7 ps for core_clk at SS (37.0 allowed)
+Static IR drop                  0.55% on VSS, 0.43% on VDD (estimate)
+Standard-cell power, TT         57.69 mW full, 55.7% half, 3.9% idle
+SRAM power, TT, estimate        25.15 mW full, 13.79 mW half, 2.45 mW idle
+Leakage, SS 100 C, cells        0.773 mW
+Coverage                        99.3% of lines, 98.5% of branches
+Mutants caught                  29 of 30, 19 of 20
+==============================  ==========================================
+
+1.4 Known limits
+----------------
+
+The limits of release 1.0 below still hold, but for these changes:
+
+* A second mutant survives, the view B line buffer's row_ready_next stuck
+  at 0 in its unit clock enable; the locked testbench takes no new run for
+  it (Verification Plan, section 4.6).
+* The sign-off rtl check proves 17,779 of the 20,008 registers.
+* The block has 100,102 synthesized cells.
+
+2. Release 1.0
+==============
+
+2.1 Build
+---------
 
 Release 1.0 of ``mws_top`` is commit efc74d7. It was built at commit
 1212c6c, whose inputs to every result are the same; efc74d7 only names the
@@ -24,8 +115,8 @@ The release run ended in **SIGNOFF PASS**, 28 checks passed and the record
 of 17 figures equal to run 18's; lock was not applicable in the clone, and
 passes in the project folder. Every own check passed on the final layout.
 
-2. Views
-========
+2.2 Views
+---------
 
 ``make handoff`` builds the following views into ``build/handoff/`` from
 the final database, each named in its ``MANIFEST`` with the commit. The
@@ -47,8 +138,8 @@ File                    View
 ``mws_top_shift.sdc``   stand-alone constraints, mode ``shift``
 ======================  ==================================================================
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The main figures of the release build are given in the following table.
 Each equals run 18's.
@@ -73,8 +164,8 @@ Coverage                        99.2% of lines, 98.5% of branches
 Mutants caught                  29 of 30, 20 of 20
 ==============================  ==========================================
 
-4. Known Limits
-===============
+2.4 Known limits
+----------------
 
 * The SRAMs have typical-only timing and power views. Every timing figure on
   a path through them, the SRAM power, the sign-off power and the IR drop

@@ -46,6 +46,7 @@ Run  Date        Record                          Stage reached        Setup WNS 
 24   2026-12-23  Power Recovery, section 2       final, GDS           +16.6 ps   0           +13.3 ps   0         0      not kept
 25   2026-12-23  Power Recovery, section 2       final, GDS           +1.6 ps    0           +12.2 ps   0         0      not kept
 26   2026-12-23  Power Recovery, section 2       final, GDS           +8.5 ps    0           +14.3 ps   0         0      not kept
+27   2026-12-23  Release 1.1 Build, section 2    release sign-off     +11.5 ps   0           +14.4 ps   0         0      45,244 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -83,3 +84,6 @@ command's figures. Runs 24 to 26 weigh the equality-bit FIFO on release
 with the flow's figures from before its new extraction; their cell areas
 are given in the record.
 
+Run 27 is the release build of commit d1b8006 from an empty build folder,
+recorded in Release 1.1 Build and Sign-off of mws_top; its layout equals
+run 23's.
