@@ -10,7 +10,7 @@ Release 1.1 Build and Sign-off of mws_top
 ========
 
 A fresh clone of commit d1b8006, with ``build/`` empty and not linked and
-the locked limits beside the clone as ``../shared``, ran ``make signoff
+the locked limits beside it, where the lock check finds them, ran ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on 2026-12-23, from 05:21 to 06:43
 (82 minutes, with a CI trial beside it for the first 34). It synthesized,
 placed, routed and finished the layout, wrote the views, and then ran with
