@@ -6,6 +6,7 @@
     "rtl/mws_sram_256x128.sv",
     "rtl/mws_sram_64x256.sv",
     "rtl/mws_sram_256x64.sv",
+    "rtl/mws_revision.sv",
     "rtl/mws_regs.sv",
     "rtl/mws_event_stretch.sv",
     "rtl/mws_match_intake.sv",
@@ -34,6 +35,8 @@
       "tb/models/AO22x1_ASAP7_75t_L.sv",
       "tb/models/ICGx1_ASAP7_75t_L.sv",
       "tb/models/INVx1_ASAP7_75t_L.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_L.sv",
+      "tb/models/TIELOx1_ASAP7_75t_L.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/models/fakeram_256x64.sv",

@@ -95,9 +95,9 @@ hold values kept in the core_clk domain.
 ======  =============  ======  ==========  ===============================================================
 Offset  Name           Access  Reset       Fields
 ======  =============  ======  ==========  ===============================================================
-0x000   ID             RO      0x4D575301  identifies the block and its version
+0x000   ID             RO      see 3.1     bits 31:8 0x4D5753 for the block, bits 7:0 REVISION
 0x004   CTRL           WO      0           bit 0 START: write 1 to leave the halted state; reads 0
-0x008   STATUS         RO      see 3.1     bit 0 RUNNING, bit 1 SOLVER_BUSY, bit 2 BAND_ACTIVE, bits 5:4
+0x008   STATUS         RO      see 3.2     bit 0 RUNNING, bit 1 SOLVER_BUSY, bit 2 BAND_ACTIVE, bits 5:4
                                            SOLUTION_READY (seam 1, seam 0), bits 7:6 PRIOR_VALID, bit 8
                                            MATCH_SEAM, bit 9 BAND_SEAM, bit 10 CORE_IN_RESET
 0x00C   IRQ_STATUS     RW1C    0           bit 0 SOLVE_DONE, bit 1 BAND_DONE, bit 2 MATCH_DROPPED, bit 3
@@ -113,7 +113,23 @@ Offset  Name           Access  Reset       Fields
                                            solve, saturating
 ======  =============  ======  ==========  ===============================================================
 
-3.1 STATUS
+3.1 ID
+------
+
+ID reads 0x4D5753 in bits 31:8 and the layout's revision in bits 7:0. Each
+REVISION bit is taken from a tie cell of its own in the base layers, so that
+a new revision changes metal only. The values of the releases are listed in
+the following table.
+
+=======  ========  ==========
+Release  REVISION  ID
+=======  ========  ==========
+1.0      0x01      0x4D575301
+1.1      0x01      0x4D575301
+1.2      0x02      0x4D575302
+=======  ========  ==========
+
+3.2 STATUS
 ----------
 
 RUNNING is set by START and cleared by core_rst_n. SOLVER_BUSY is high while
@@ -124,7 +140,7 @@ that the next match list belongs to, and BAND_SEAM the seam that the next band
 is expected from. CORE_IN_RESET is high while the core_clk logic is held in
 reset. While it is high the other STATUS fields read as zero.
 
-3.2 Interrupt
+3.3 Interrupt
 -------------
 
 irq is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit,

@@ -71,7 +71,8 @@ module mws_regs (
   localparam logic [9:0]  INDEX_DROP_COUNT    = 10'd10;
   localparam logic [9:0]  INDEX_SOLVE_CYCLES  = 10'd11;
 
-  localparam logic [31:0] ID_VALUE            = 32'h4D57_5301;
+  localparam logic [23:0] ID_BLOCK            = 24'h4D_5753;
+  localparam logic [7:0]  ID_REVISION         = 8'h02;
   localparam logic [15:0] SMOOTH_RESET        = 16'h0100;
   localparam logic [15:0] PRIOR_RESET         = 16'h0010;
   localparam logic [15:0] THRESHOLD_RESET     = 16'h0200;
@@ -327,8 +328,15 @@ module mws_regs (
   // ==========================================================================
 
   logic        read_clk;
+  logic [7:0]  revision;
   logic [31:0] status_value;
   logic [31:0] read_value;
+
+  mws_revision #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     status_value = '0;
@@ -349,7 +357,7 @@ module mws_regs (
     read_value = '0;
     if (ar_address[1:0] == 2'b00) begin
       case (ar_address[11:2])
-        INDEX_ID:            read_value = ID_VALUE;
+        INDEX_ID:            read_value = {ID_BLOCK, revision};
         INDEX_STATUS:        read_value = status_value;
         INDEX_IRQ_STATUS:    read_value[5:0] = irq_status;
         INDEX_IRQ_ENABLE:    read_value[5:0] = irq_enable;
