@@ -346,6 +346,15 @@ module mws_line_buffer (
 
   assign row_ready_next = rows_ahead >= rows_needed;
 
+  // A stale row_ready must always come with another unit clock term, which
+  // makes the row_ready term of the enable redundant
+  always @(posedge core_clk) begin
+    if (rst === 1'b0) begin
+      assert (row_ready == row_ready_next || write_valid || read_step)
+        else $error("%m: row_ready stale without a write or read step");
+    end
+  end
+
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       fetch_row    <= LAST_ROW;

@@ -84,5 +84,17 @@ else
   failed=1
 fi
 
+# Row start without its read step
+if run_faulty $cases/row_ready; then
+  count=$(grep -c 'row_ready stale without a write or read step' "$out/row_ready/workload.log")
+  echo "FIGURE assertion_raised \"row_ready stale\" $count"
+  if [ "$count" -eq 0 ]; then
+    echo "assertions: \"row_ready stale\" never raised"
+    failed=1
+  fi
+else
+  failed=1
+fi
+
 [ $failed -eq 0 ] && echo "assertions: every assertion failed on its planted fault"
 exit $failed
