@@ -14,6 +14,8 @@ module mws_solver_tb;
   localparam int MAX_SOLVES = 16;
   localparam int ROWS       = 61;
 
+  localparam real DRIVE_DELAY_NS = 0.1;
+
   logic        clk = 1'b0;
   logic        rst_port = 1'b1;
   logic        rst = 1'b1;
@@ -148,6 +150,34 @@ module mws_solver_tb;
   );
 
   // ==========================================================================
+  // Input drive
+  // ==========================================================================
+
+  // The bench sets the drive_ copy of each input, and the input follows it
+  // DRIVE_DELAY_NS after every rising edge, as a flop's output would. An
+  // input that changed in the time step of an edge could reach an SRAM clock
+  // gate's enable before the gated edge, and the simulator would lose the
+  // access.
+  logic        drive_rst_port = 1'b1;
+  logic        drive_rst = 1'b1;
+  logic [15:0] drive_cfg_smooth;
+  logic [15:0] drive_cfg_prior;
+  logic [15:0] drive_cfg_threshold;
+  logic        drive_cfg_start = 1'b0;
+  logic        drive_cfg_drop_clear = 1'b0;
+  logic        drive_s_match_tvalid = 1'b0;
+  logic [63:0] drive_s_match_tdata = '0;
+  logic        drive_s_match_tlast = 1'b0;
+  logic [0:0]  drive_s_match_tuser = '0;
+  logic        drive_band_start = 1'b0;
+  logic        drive_band_skip = 1'b0;
+  logic        drive_band_done = 1'b0;
+  logic        drive_band_seam = 1'b0;
+  logic        drive_sol_read = 1'b0;
+  logic        drive_sol_seam = 1'b0;
+  logic [5:0]  drive_sol_row = '0;
+
+  // ==========================================================================
   // Case files
   // ==========================================================================
 
@@ -217,10 +247,10 @@ module mws_solver_tb;
     while (solve_total < MAX_SOLVES && counts[2*solve_total] != '1) begin
       solve_total++;
     end
-    cfg_smooth    = settings[0];
-    cfg_prior     = settings[1];
-    cfg_threshold = settings[2];
-    errors        = 0;
+    drive_cfg_smooth    = settings[0];
+    drive_cfg_prior     = settings[1];
+    drive_cfg_threshold = settings[2];
+    errors              = 0;
     $display("case %s: %0d beats, %0d solves", case_path, beat_total, solve_total);
   end
 
@@ -229,20 +259,20 @@ module mws_solver_tb;
   // ==========================================================================
 
   task automatic core_reset();
-    rst_port <= 1'b1;
+    drive_rst_port <= 1'b1;
     repeat (1) @(posedge clk);
-    rst <= 1'b1;
+    drive_rst <= 1'b1;
     repeat (4) @(posedge clk);
-    rst_port <= 1'b0;
+    drive_rst_port <= 1'b0;
     @(posedge clk);
-    rst <= 1'b0;
+    drive_rst <= 1'b0;
     repeat (3) @(posedge clk);
   endtask
 
   task automatic start_block();
-    cfg_start <= 1'b1;
+    drive_cfg_start <= 1'b1;
     repeat (2) @(posedge clk);
-    cfg_start <= 1'b0;
+    drive_cfg_start <= 1'b0;
     repeat (2) @(posedge clk);
   endtask
 
@@ -269,9 +299,9 @@ module mws_solver_tb;
     wait (solve_total > 0 || beat_total > 0);
     core_reset();
     // Beats offered while halted are taken at full rate and discarded.
-    s_match_tvalid <= 1'b1;
-    s_match_tdata  <= {11'h7FF, 9'd0, 12'd3900, 12'd0, 9'd0};
-    s_match_tlast  <= 1'b1;
+    drive_s_match_tvalid <= 1'b1;
+    drive_s_match_tdata  <= {11'h7FF, 9'd0, 12'd3900, 12'd0, 9'd0};
+    drive_s_match_tlast  <= 1'b1;
     repeat (3) begin
       @(posedge clk);
       if (!s_match_tready) begin
@@ -279,8 +309,8 @@ module mws_solver_tb;
         errors++;
       end
     end
-    s_match_tvalid <= 1'b0;
-    s_match_tlast  <= 1'b0;
+    drive_s_match_tvalid <= 1'b0;
+    drive_s_match_tlast  <= 1'b0;
     repeat (2) @(posedge clk);
     if (drop_count != 16'd0 || match_count_seam0 != 9'd0 || protocol_events != 0) begin
       $display("halted beats were not discarded");
@@ -311,28 +341,28 @@ module mws_solver_tb;
         continue;
       end
       if (throttle != 0 && ($urandom % 4) == 0) begin
-        s_match_tvalid <= 1'b0;
+        drive_s_match_tvalid <= 1'b0;
         @(posedge clk);
         continue;
       end
-      s_match_tvalid <= 1'b1;
-      s_match_tdata  <= beats[beat_index][63:0];
-      s_match_tuser  <= beats[beat_index][64];
-      s_match_tlast  <= beats[beat_index][65];
+      drive_s_match_tvalid <= 1'b1;
+      drive_s_match_tdata  <= beats[beat_index][63:0];
+      drive_s_match_tuser  <= beats[beat_index][64];
+      drive_s_match_tlast  <= beats[beat_index][65];
       // The stored word does not keep the reserved bits or tuser, so the
       // results stay those of the case.
       if (corrupt != 0 && beat_index == 5) begin
-        s_match_tuser <= ~beats[beat_index][64];
+        drive_s_match_tuser <= ~beats[beat_index][64];
       end
       if (corrupt != 0 && beat_index == 9) begin
-        s_match_tdata[60] <= 1'b1;
+        drive_s_match_tdata[60] <= 1'b1;
       end
       if (drop_clear != 0 && !clear_done
           && (beats[beat_index][20:17] == 4'hF || list_fill == 256)) begin
         // The clear reaches the count in the cycle that drops this beat.
-        cfg_drop_clear <= 1'b1;
-        clear_done     = 1'b1;
-        expected_drops = 0;
+        drive_cfg_drop_clear <= 1'b1;
+        clear_done           = 1'b1;
+        expected_drops       = 0;
       end
       @(posedge clk);
       while (!s_match_tready) @(posedge clk);
@@ -342,18 +372,18 @@ module mws_solver_tb;
         list_fill++;
       end
       if (cfg_drop_clear) begin
-        s_match_tvalid <= 1'b0;
+        drive_s_match_tvalid <= 1'b0;
         @(posedge clk);
-        cfg_drop_clear <= 1'b0;
+        drive_cfg_drop_clear <= 1'b0;
       end
       if (beats[beat_index][65]) begin
         lists_sent++;
         list_fill = 0;
       end
       beat_index++;
-      s_match_tvalid <= 1'b0;
+      drive_s_match_tvalid <= 1'b0;
     end
-    s_match_tvalid <= 1'b0;
+    drive_s_match_tvalid <= 1'b0;
   end
 
   // ==========================================================================
@@ -402,11 +432,11 @@ module mws_solver_tb;
     // Rows are read at the fastest rate that the port allows, one every five
     // cycles, with a longer gap after every odd row.
     for (int row = 0; row < ROWS; row++) begin
-      sol_read <= 1'b1;
-      sol_seam <= seam;
-      sol_row  <= 6'(row);
+      drive_sol_read <= 1'b1;
+      drive_sol_seam <= seam;
+      drive_sol_row  <= 6'(row);
       @(posedge clk);
-      sol_read <= 1'b0;
+      drive_sol_read <= 1'b0;
       repeat (4 + row % 2) @(posedge clk);
     end
     repeat (8) @(posedge clk);
@@ -513,26 +543,26 @@ module mws_solver_tb;
         end
       end
       if (band_count == skip_band && (skip_busy == 0 || (solver_busy && list_seam == expected_band))) begin
-        band_seam <= expected_band;
-        band_skip <= 1'b1;
+        drive_band_seam <= expected_band;
+        drive_band_skip <= 1'b1;
         @(posedge clk);
-        band_skip     <= 1'b0;
-        skipped_seam  = expected_band;
-        skip_watch    = 1'b1;
-        expected_band = ~expected_band;
+        drive_band_skip <= 1'b0;
+        skipped_seam    = expected_band;
+        skip_watch      = 1'b1;
+        expected_band   = ~expected_band;
         band_count++;
         continue;
       end
       if (seam_state_ready[expected_band] && band_count != skip_band) begin
-        band_seam  <= expected_band;
-        band_start <= 1'b1;
+        drive_band_seam  <= expected_band;
+        drive_band_start <= 1'b1;
         @(posedge clk);
-        band_start <= 1'b0;
+        drive_band_start <= 1'b0;
         repeat (20) @(posedge clk);
-        band_done <= 1'b1;
+        drive_band_done <= 1'b1;
         @(posedge clk);
-        band_done     <= 1'b0;
-        expected_band = ~expected_band;
+        drive_band_done <= 1'b0;
+        expected_band   = ~expected_band;
         band_count++;
       end
     end
@@ -565,11 +595,11 @@ module mws_solver_tb;
       @(posedge clk);
       wait (solver_busy);
       repeat (100) @(posedge clk);
-      cfg_smooth = 16'h0800;
+      drive_cfg_smooth = 16'h0800;
       wait (!solver_busy);
       wait (solver_busy);
       repeat (100) @(posedge clk);
-      cfg_smooth = 16'h0100;
+      drive_cfg_smooth = 16'h0100;
     end
   end
 
@@ -579,6 +609,34 @@ module mws_solver_tb;
     $display("watchdog: %0d of %0d solves", solve_index, solve_total);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // ==========================================================================
+  // Input launch
+  // ==========================================================================
+
+  // This process stands last, so that the processes above keep the random
+  // seeds that their order gives them.
+  always @(posedge clk) begin
+    #(DRIVE_DELAY_NS);
+    rst_port       = drive_rst_port;
+    rst            = drive_rst;
+    cfg_smooth     = drive_cfg_smooth;
+    cfg_prior      = drive_cfg_prior;
+    cfg_threshold  = drive_cfg_threshold;
+    cfg_start      = drive_cfg_start;
+    cfg_drop_clear = drive_cfg_drop_clear;
+    s_match_tvalid = drive_s_match_tvalid;
+    s_match_tdata  = drive_s_match_tdata;
+    s_match_tlast  = drive_s_match_tlast;
+    s_match_tuser  = drive_s_match_tuser;
+    band_start     = drive_band_start;
+    band_skip      = drive_band_skip;
+    band_done      = drive_band_done;
+    band_seam      = drive_band_seam;
+    sol_read       = drive_sol_read;
+    sol_seam       = drive_sol_seam;
+    sol_row        = drive_sol_row;
   end
 
 endmodule

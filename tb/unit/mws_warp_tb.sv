@@ -11,6 +11,7 @@ module mws_warp_tb;
   // ==========================================================================
 
   localparam real CORE_PERIOD_NS = 0.7407;
+  localparam real DRIVE_DELAY_NS = 0.1;
   localparam int  ROWS           = 3840;
   localparam int  BEATS_PER_ROW  = 128;
   localparam int  BAND_BEATS     = ROWS * BEATS_PER_ROW;
@@ -288,6 +289,28 @@ module mws_warp_tb;
   );
 
   // ==========================================================================
+  // Input drive
+  // ==========================================================================
+
+  // The bench sets the drive_ copy of each input, and the input follows it
+  // DRIVE_DELAY_NS after every rising edge, as a flop's output would. An
+  // input that changed in the time step of an edge could reach a clock
+  // gate's enable before the gated edge, and the simulator would lose the
+  // transfer. core_rst_n is driven directly, between edges.
+  logic         drive_running = 1'b0;
+  logic         drive_s_pix_a_tvalid = 1'b0;
+  logic [127:0] drive_s_pix_a_tdata = '0;
+  logic         drive_s_pix_a_tlast = 1'b0;
+  logic [1:0]   drive_s_pix_a_tuser = '0;
+  logic         drive_s_pix_b_tvalid = 1'b0;
+  logic [127:0] drive_s_pix_b_tdata = '0;
+  logic         drive_s_pix_b_tlast = 1'b0;
+  logic [1:0]   drive_s_pix_b_tuser = '0;
+  logic         drive_m_pix_tready = 1'b0;
+  logic [1:0]   drive_seam_state_ready = '0;
+  logic [47:0]  drive_sol_rdata;
+
+  // ==========================================================================
   // Reference formulas
   // ==========================================================================
 
@@ -441,10 +464,10 @@ module mws_warp_tb;
   always @(posedge core_clk) begin
     if (read_age >= 1 && read_age <= 5) begin
       for (int component = 0; component < 2; component++) begin
-        sol_rdata[24*component +: 24] <= 24'(grid_value(read_seam, read_age - 1, read_row, component));
+        drive_sol_rdata[24*component +: 24] <= 24'(grid_value(read_seam, read_age - 1, read_row, component));
       end
     end else begin
-      sol_rdata <= 48'({$urandom, $urandom});
+      drive_sol_rdata <= 48'({$urandom, $urandom});
     end
 
     if (sol_read && read_age < 5) begin
@@ -472,21 +495,21 @@ module mws_warp_tb;
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (rst) begin
-      seam_warping     <= '{0, 0};
-      seam_state_ready <= '0;
+      seam_warping           <= '{0, 0};
+      drive_seam_state_ready <= '0;
     end
     for (int seam = 0; seam < 2; seam++) begin
       if (running && cycle >= ready_cycle[seam] && !seam_warping[seam]) begin
-        seam_state_ready[seam] <= 1'b1;
+        drive_seam_state_ready[seam] <= 1'b1;
       end
     end
     if (band_start) begin
-      seam_state_ready[band_seam] <= 1'b0;
+      drive_seam_state_ready[band_seam] <= 1'b0;
       seam_warping[band_seam] <= 1;
       started <= started + 1;
     end
     if (band_skip) begin
-      seam_state_ready[band_seam] <= 1'b0;
+      drive_seam_state_ready[band_seam] <= 1'b0;
       skipped <= skipped + 1;
     end
     if (band_done) begin
@@ -559,16 +582,16 @@ module mws_warp_tb;
       tready_low_b <= tready_low_b + 1;
     end
     if (sources_on && source_band[0] < band_count && ($urandom % 100) < input_rate) begin
-      {s_pix_a_tvalid, s_pix_a_tuser, s_pix_a_tlast, s_pix_a_tdata} <= source_word(0);
+      {drive_s_pix_a_tvalid, drive_s_pix_a_tuser, drive_s_pix_a_tlast, drive_s_pix_a_tdata} <= source_word(0);
     end else if (!(s_pix_a_tvalid && !s_pix_a_tready)) begin
-      s_pix_a_tvalid <= 1'b0;
+      drive_s_pix_a_tvalid <= 1'b0;
     end
     if (sources_on && source_band[1] < band_count && ($urandom % 100) < input_rate) begin
-      {s_pix_b_tvalid, s_pix_b_tuser, s_pix_b_tlast, s_pix_b_tdata} <= source_word(1);
+      {drive_s_pix_b_tvalid, drive_s_pix_b_tuser, drive_s_pix_b_tlast, drive_s_pix_b_tdata} <= source_word(1);
     end else if (!(s_pix_b_tvalid && !s_pix_b_tready)) begin
-      s_pix_b_tvalid <= 1'b0;
+      drive_s_pix_b_tvalid <= 1'b0;
     end
-    m_pix_tready <= ($urandom % 100) < output_rate;
+    drive_m_pix_tready <= ($urandom % 100) < output_rate;
   end
 
   // ==========================================================================
@@ -627,9 +650,10 @@ module mws_warp_tb;
   initial begin
     int limit;
     repeat (10) @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
     core_rst_n = 1'b1;
     repeat (10) @(posedge core_clk);
-    running = 1'b1;
+    drive_running = 1'b1;
     repeat (3) @(posedge core_clk);
     sources_on = 1'b1;
     if (reset_cycle > 0) begin
@@ -641,12 +665,12 @@ module mws_warp_tb;
           #(CORE_PERIOD_NS * 0.3);
           core_rst_n = 1'b0;
           @(posedge rst);
-          running = 1'b0;
+          drive_running = 1'b0;
           repeat (5) @(posedge core_clk);
           #(CORE_PERIOD_NS * 0.6);
           core_rst_n = 1'b1;
           repeat (60) @(posedge core_clk);
-          running = 1'b1;
+          drive_running = 1'b1;
         end
       join_none
     end
@@ -698,6 +722,28 @@ module mws_warp_tb;
       $error("warp path check failed");
     end
     $finish;
+  end
+
+  // ==========================================================================
+  // Input launch
+  // ==========================================================================
+
+  // This process stands last, so that the processes above keep the random
+  // seeds that their order gives them.
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY_NS);
+    running          = drive_running;
+    s_pix_a_tvalid   = drive_s_pix_a_tvalid;
+    s_pix_a_tdata    = drive_s_pix_a_tdata;
+    s_pix_a_tlast    = drive_s_pix_a_tlast;
+    s_pix_a_tuser    = drive_s_pix_a_tuser;
+    s_pix_b_tvalid   = drive_s_pix_b_tvalid;
+    s_pix_b_tdata    = drive_s_pix_b_tdata;
+    s_pix_b_tlast    = drive_s_pix_b_tlast;
+    s_pix_b_tuser    = drive_s_pix_b_tuser;
+    m_pix_tready     = drive_m_pix_tready;
+    seam_state_ready = drive_seam_state_ready;
+    sol_rdata        = drive_sol_rdata;
   end
 
 endmodule
