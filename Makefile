@@ -65,7 +65,8 @@ $(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FILES) flow/floorp
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl
 	$(LAYOUT_CMD) flow/pdn.tcl 2>&1 | tee $(LOG_DIR)/pdn.log
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/libraries.tcl
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+    flow/libraries.tcl
 	mkdir -p $(FLOW_DIR)/reports
 	$(LAYOUT_CMD) flow/place.tcl 2>&1 | tee $(LOG_DIR)/place.log
 

@@ -578,3 +578,78 @@ outlier in the residual pass, so the second spread skips it. list_count[8:0]
 gives the number of matches stored in the seam's last list. The solution memories are inside mws_solver. The solver
 touches a seam's solution memory only while that seam is SOLVING, and the warp
 only while it is WARPING, so sol_read needs no arbitration.
+
+12. Metal-Only Changes
+======================
+
+12.1 Revision byte
+------------------
+
+ID bits 7:0 give the layout's revision (Ports and Registers, section 3.1).
+Each bit owns a tie-high and a tie-low cell in ``mws_revision``, and the
+bit's net is joined to one of them. Both nets are kept through synthesis, so
+the read logic takes the bit from the net and no constant is folded into it.
+The 16 cells are dont_touch in layout. A new revision moves a bit's loads
+from one tie net to the other, which changes metal and vias only.
+
+12.2 Spare cells
+----------------
+
+Spare cells are placed in the base layers after the first global placement,
+so that a later fix can be made in metal. Their area is 2% of the standard
+cells of the final layout, taken as the 19,430 um2 that sizes the core
+(section 10), or 389 um2 in 184 units of 2.11 um2. They add 0.5 points to
+the utilization of the same core. The core is cut into a lattice of 15 x 3
+tiles of 40.4 um, and each tile that holds logic gets a group at the centre
+of its logic, with one unit at least and the rest shared by the tiles'
+logic area, so that every placed cell lies within about 50 um of a group.
+A group holds whole units, and one unit is listed in the following table.
+
+======================  =====  =============================================
+Cell                    Count  Use in an ECO
+======================  =====  =============================================
+INVx1                   2      inversion, select decode
+BUFx2                   1      drive and delay
+NAND2x1, NOR2x1         2, 2   two-input logic
+AND2x2, OR2x2           1, 1   two-input logic without inversion
+AOI21x1, OAI21x1        1, 1   set and clear terms
+AOI22x1, OAI22x1        1, 1   two-term logic
+XOR2x1, XNOR2x1         1, 1   compares and parity
+AO22x1                  1      2-to-1 select with an inverter (the kit has no
+                               multiplexer cell)
+TIEHIx1, TIELOx1        1, 1   new constants
+DFFHQNx1                1      new state
+TIELOx1                 1      ties every input of the unit
+======================  =====  =============================================
+
+All cells are RVT, for leakage. Every input, the flop's D and clock pins
+included, is tied low by the unit's own tie cell, and every output is open.
+The gates and tie cells are dont_touch, so that repair, the flow's timing
+ECO and fill keep them. The spare flop has no scan and no reset, like the
+block's own registers, which reset synchronously through logic, and is not
+dont_touch, because the clock tree builder stops on a dont_touch flop. It is
+not a scan flop, so the chains leave it out. An ECO that uses a spare flop
+joins its clock pin to the nearest leaf net of the register's clock and
+gives it its reset through spare gates.
+
+12.3 Metal-only ECO
+-------------------
+
+A metal-only ECO starts from the base's final layout, the DEF that sign-off
+reads and the layout database beside it, and leaves the base's own build as
+it is. The released RTL and scripts stay unchanged. The change is a patch to
+the RTL and the testbench in ``eco/``, which make applies to a copy. The
+patched RTL is synthesized by the base's synthesis script, and a script
+compares that netlist with the base's final netlist. Both are cut at the
+names that they share (ports, register outputs, the outputs of the cells
+that the RTL places, and macro outputs). A register that is new, or whose
+next state differs, has its cone taken from the new netlist, mapped onto the
+spare kinds, and connected to the nearest free spares. A revision change
+moves the bit's loads between its tie nets. Base cells keep their places and
+none is removed, so logic that the change leaves dead stays with its output
+unread. Only the changed nets are routed, and every other wire, the clock
+trunks among them, is held as it was. Equivalence with the new netlist
+proves the connections, and the ECO has its own sign-off configuration
+with the same limits and a frozen comparison against the base's final DEF
+that keeps its base layers, placement, pins, pin order, outline and clock
+tree, except for the spare flops that the ECO clocks.

@@ -35,6 +35,16 @@ if {[llength $bypass_cells] != 8} {
 }
 set_dont_touch $bypass_cells
 
+# Each bit of the revision byte has a tie-high and a tie-low cell, and a
+# later revision moves the bit's net between them in metal. Repair must
+# keep all 16 in place, the unused one of each pair too, which has an open
+# output.
+set revision_cells [get_cells -hierarchical {*u_revision.g_bit*.u_high *u_revision.g_bit*.u_low}]
+if {[llength $revision_cells] != 16} {
+  error "[llength $revision_cells] revision tie cells found, 16 expected"
+}
+set_dont_touch $revision_cells
+
 # ---------------------------------------------------------------------------
 # Outline
 # ---------------------------------------------------------------------------

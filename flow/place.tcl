@@ -79,6 +79,14 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source flow/scan_stitch.tcl
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Placed ahead of the repairs, so that they work around the spares and
+# the legalizer takes them with the rest
+source flow/spares.tcl
+
+# ---------------------------------------------------------------------------
 # Repair and legalization
 # ---------------------------------------------------------------------------
 
