@@ -42,3 +42,10 @@ export DETAILED_ROUTE_TOOL_OPTIONS
 LAYOUT_ALLOWED_NOTICES = STA-9716
 
 export LAYOUT_ALLOWED_NOTICES
+
+# ---------------------------------------------------------------------------
+# ECO cone mapping
+# ---------------------------------------------------------------------------
+
+# Synthesis of one extracted cone onto the spare cell kinds alone
+ECO_MAP_CMD     = gatesyn tools/eco_map.tcl
