@@ -47,6 +47,9 @@ Run  Date        Record                          Stage reached        Setup WNS 
 25   2026-12-23  Power Recovery, section 2       final, GDS           +1.6 ps    0           +12.2 ps   0         0      not kept
 26   2026-12-23  Power Recovery, section 2       final, GDS           +8.5 ps    0           +14.3 ps   0         0      not kept
 27   2026-12-23  Release 1.1 Build, section 2    release sign-off     +11.5 ps   0           +14.4 ps   0         0      45,244 um2
+28   2026-12-23  Spares and Trial ECO, sec. 2    final, sign-off      +17.6 ps   0           +13.8 ps   0         0      45,831 um2
+29   2026-12-23  Spares and Trial ECO, sec. 3    trial ECO, final     +18.3 ps   0           -7.5 ps    0         0      45,831 um2
+30   2026-12-23  Spares and Trial ECO, sec. 3    trial ECO, final     +18.3 ps   0           +13.8 ps   0         0      not kept
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
