@@ -15,7 +15,8 @@ it. Runs are those of Lisboa-MWS Verification Plan, section 4. DR-1 to DR-13
 come from the first review, and DR-14 to DR-17 from a second reading of the
 same plan. DR-18 to DR-20 come from the review of the later change that
 filters each row in its line-buffer pair and sends the solution one vertex a
-cycle. DR-21 to DR-23 come from the review of release 1.0.
+cycle. DR-21 to DR-23 come from the review of release 1.0, and DR-24 to DR-28 from
+the review of the plan for metal-only changes (plan, section 12).
 
 .. list-table::
    :header-rows: 1
@@ -239,4 +240,50 @@ cycle. DR-21 to DR-23 come from the review of release 1.0.
        must apply to the block's output arcs only.
      - models at SS written with no, single and double derates compared
        arc by arc (Power Recovery in mws_top).
-
+   * - DR-24
+     - The frozen comparison on the base's final DEF keeps no wire layers,
+       so a router that also moves untouched nets or clock trunks passes
+       it, and a DEF read in another folder can lose its vias.
+     - Major
+     - The ECO routes the changed nets with every other net held as
+       special wiring and copies back only their wires. The ECO's
+       targets bar moved and resized cells. The GDS is merged with
+       explicit LEF paths, and sign-off's DRC and LVS judge it.
+     - run 29: 59 changed nets routed; the frozen figures of the trial's
+       whole sign-off have not been taken yet. make eco-frozen-bad.
+   * - DR-25
+     - A misreading shared by the trial's RTL and bench patches passes
+       every check, since bench, gate-level runs and the rtl check all
+       judge the patched sources.
+     - Major
+     - The bench patch is written from the trial's specification without
+       the RTL patch, checks each rule of ERROR_SEEN, and fails on the
+       base RTL exactly at the ID and ERROR_SEEN checks.
+     - trial bench 9/9 and register unit bench on the trial RTL; on the
+       base RTL only those checks fail.
+   * - DR-26
+     - Connections proved by equivalence say nothing of timing, and a
+       frozen layout takes no repair: a new flop on a late cfg_clk leaf
+       behind one spare gate misses hold. A revision move compared after
+       the cones would rebuild a whole read bit.
+     - Major
+     - Revision moves are applied before the cones are compared, each
+       input joins the nearest copy of its net, and a null ECO derives
+       nothing. Hold delay from spare buffers is not derived yet.
+     - run 29 (hold -7.5 ps, pending), run 30 (two spare buffers,
+       +13.8 ps); make eco-equiv, eco-derive-null, eco-derive-bad.
+   * - DR-27
+     - Inside make signoff, a failing base run would stop make before the
+       trial, and two sign-off runs side by side exceed the memory.
+     - Major
+     - make signoff runs the trial after the base's checks whatever their
+       verdict, one run at a time, under its own configuration name.
+     - not yet run as a whole.
+   * - DR-28
+     - Spare flops without clock, scan or gate count as ungated flops and
+       could hide a loss of gating, and the used one joins no chain.
+     - Minor
+     - The gated share is given with and without the 184 spare flops; the
+       chain check counts scan flops only; the used spare flop is listed
+       as outside the chains.
+     - run 28: 98.6% with the spares, 99.5% without; floorplan check 7/7.

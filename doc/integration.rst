@@ -393,3 +393,36 @@ setup and hold arcs again, since they hold the block's derates already.
 * The LEF abstract's cut-outs at the pins and straps have not been tried in
   a chip-level route, since no chip top exists yet.
 * The IR drop assumes each M7 strap fed over its whole length (section 6.1).
+
+14. Metal-Only ECOs
+===================
+
+A functional change after release is made on the released layout, whose
+base layers stay as they are. The change is written as a patch to the RTL
+in ``eco/``, and ``make eco-synth`` synthesizes a patched copy of the
+sources. ``make eco-derive`` compares that netlist with the released one
+and writes the spare connections that make them equal, in
+``build/eco/connections.tsv``. ``make eco-equiv`` applies the connections
+to a copy of the released netlist and proves it equal to the patched RTL.
+
+The connections file is tab separated. Its first row is the header
+``action  object  pin_or_name  net``, and every further row holds one of the
+actions in the following table. Names are those of the released layout
+database, with escaped brackets in instance and net names as the database
+holds them.
+
+==================  ===========================  =================================================
+Action              Fields                       Effect
+==================  ===========================  =================================================
+net_create          NET                          a new net, not yet connected
+pin_connect         INSTANCE PIN NET             the pin leaves its old net, if any, and joins NET
+pin_disconnect      INSTANCE PIN                 the pin leaves its net
+inst_rename         INSTANCE NEWNAME             the instance takes the register name of the RTL
+==================  ===========================  =================================================
+
+Rows are applied in order. A net is created before the first row that
+uses it, and renames come last, so that every other row names instances as
+the released layout does. No cell is added, moved or removed. A spare flop
+that takes a new register is renamed to the register's name in the
+patched netlist, so that the sign-off register matching pairs it by name.
+Logic that the change leaves without a load stays in place.
