@@ -39,9 +39,13 @@ Router violations          0                0
 The structure, equivalence and LVS checks pass with the spares in and need
 no entry for them. The gated-flop check counts the 184 unclocked spare
 flops as ungated, which gives 98.6% with them and 99.5% without, against
-the specification's 92%. The own checks of the project on this layout were
-started at the end of the session, and their results are not part of this
-record.
+the specification's 92%. The project's own checks on this layout
+gave: four-state reset 0 unknown samples, power 58.64 mW full, half 56.1%,
+idle 3.9%, SRAM idle 2.449 mW and half 54.8%, gated flops 98.6%, SLVT
+0.2%, leakage 0.778 mW at SS, scan shift 16 of 16 chains, equivalence of
+the final netlist proved, floorplan check 7 of 7. The hand-off SDC
+read-back failed on the tied clock pins of the spare flops (pending list).
+The clock and strip path reports did not run, since make stopped there.
 
 3. Trial ECO (runs 29 and 30)
 =============================
