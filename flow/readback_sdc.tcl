@@ -107,6 +107,24 @@ proc unread_input {object} {
   expr {$net in {"" NULL} || ![llength [get_pins -quiet -of_objects $net]]}
 }
 
+# A spare flop has its clock pin on a tie cell until an ECO uses it
+proc on_tied_clock {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    return 0
+  }
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+  if {$clock_pin eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+    if {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 check_setup -verbose > $check/$label.check_setup.txt
 set channel [open $check/$label.check_setup.txt r]
 set report [read $channel]
@@ -120,6 +138,10 @@ foreach line [split $report "\n"] {
     continue
   }
   if {[regexp {^\s+(\S+)$} $line -> name] && $category ne ""} {
+    if {[on_tied_clock $name]} {
+      dict lappend explained "pins of flops with a tied clock" $name
+      continue
+    }
     switch -glob -- $category {
       "input port* missing set_input_delay" {
         if {[timed_by_exception [get_ports $name] from]} {

@@ -44,8 +44,10 @@ gave: four-state reset 0 unknown samples, power 58.64 mW full, half 56.1%,
 idle 3.9%, SRAM idle 2.449 mW and half 54.8%, gated flops 98.6%, SLVT
 0.2%, leakage 0.778 mW at SS, scan shift 16 of 16 chains, equivalence of
 the final netlist proved, floorplan check 7 of 7. The hand-off SDC
-read-back failed on the tied clock pins of the spare flops (pending list).
-The clock and strip path reports did not run, since make stopped there.
+read-back first failed on the tied clock pins of the spare flops, which it
+now explains as pins of flops with a tied clock (184 in each mode), and
+then passed, with its bad case still failing. The clock and strip path
+reports did not run.
 
 3. Trial ECO (runs 29 and 30)
 =============================
