@@ -16,6 +16,11 @@ ECO_BASE_NET   ?= $(ECO_BASE_DIR)/$(DESIGN_TOP).v
 ECO_BASE_DEF   ?= $(ECO_BASE_DIR)/$(DESIGN_TOP).def
 ECO_TRIAL_NET  ?= $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
+# The layout and the connections that it takes (see Layout below)
+ECO_LAYOUT      ?= $(ECO_DIR)
+ECO_TIMING_DIR  := $(ECO_DIR)/timing
+ECO_CONNECTIONS ?= $(ECO_DIR)/connections_hold.tsv
+
 export ECO_DIR ECO_BASE_DIR
 
 .PHONY: eco-src eco-synth eco-derive eco-netlist eco-equiv eco-derive-bad eco-derive-null
@@ -72,9 +77,9 @@ $(ECO_DIR)/connections.tsv: $(ECO_BASE_NET) $(ECO_BASE_DEF) $(ECO_TRIAL_NET) eco
 
 # The connections applied to a copy of the base netlist must be equivalent
 # to the patched RTL, with the trial's synthesis stages as hints
-$(ECO_DIR)/test/$(DESIGN_TOP).v: $(ECO_BASE_NET) $(ECO_DIR)/connections.tsv eco/patch_netlist.py
+$(ECO_DIR)/test/$(DESIGN_TOP).v: $(ECO_BASE_NET) $(ECO_CONNECTIONS) eco/patch_netlist.py
 	mkdir -p $(ECO_DIR)/test
-	python3 eco/patch_netlist.py $(ECO_BASE_NET) $(ECO_DIR)/connections.tsv $@
+	python3 eco/patch_netlist.py $(ECO_BASE_NET) $(ECO_CONNECTIONS) $@
 
 eco-equiv: $(ECO_DIR)/test/$(DESIGN_TOP).v $(ECO_TRIAL_NET) tools/equiv_run.sh tools/equiv_netlist.tcl
 	mkdir -p $(ECO_DIR)/equiv
@@ -99,55 +104,103 @@ eco-derive-bad:
 # Layout
 # ---------------------------------------------------------------------------
 
-ECO_CONNECTIONS ?= $(ECO_DIR)/connections.tsv
-ECO_FINAL_DIR   := $(ECO_DIR)/final
-ECO_LOG_DIR     := $(ECO_DIR)/logs
+# The layout is made twice. A timing pass in its own folder takes the
+# derived connections; its hold paths through the changed cells give the
+# spare buffer chains, and the layout in the ECO's folder takes the
+# connections with the chains. A run with ECO_LAYOUT and ECO_CONNECTIONS
+# set makes the layout of those connections in that folder.
+ECO_FINAL_DIR   := $(ECO_LAYOUT)/final
+ECO_LOG_DIR     := $(ECO_LAYOUT)/logs
+ECO_LAYOUT_DIR  := $(ECO_LAYOUT)
 
-export ECO_CONNECTIONS
+export ECO_CONNECTIONS ECO_LAYOUT_DIR
+
+# Hold margin of the chains at either corner, and the delay that one
+# spare BUFx2 is taken to add on a short net (two in series added 21.3 ps
+# at the worst corner on a trial copy of this ECO)
+ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_BUFFER ?= 10
+ECO_HOLD_LISTS  := $(ECO_TIMING_DIR)/hold_slow.tsv $(ECO_TIMING_DIR)/hold_fast.tsv
+
+ECO_LAYOUT_SCRIPTS := eco/eco_patch.tcl eco/eco_route.tcl eco/eco_final.tcl eco/eco_wires.tcl \
+                      flow/libraries.tcl flow/final_parasitics.tcl
 
 ECO_FINAL_FILES := $(foreach type,odb def v gds spef png,$(ECO_FINAL_DIR)/$(DESIGN_TOP).$(type)) \
-                   $(ECO_DIR)/reports/final_slack.txt
+                   $(ECO_LAYOUT)/reports/final_slack.txt
 ECO_VIEW_FILES  := $(ECO_FINAL_DIR)/$(DESIGN_TOP).lef $(VIEW_CORNERS:%=$(ECO_FINAL_DIR)/$(DESIGN_TOP)_%.lib)
 
-.PHONY: eco-final eco-views eco-signoff-run eco-frozen-bad
+.PHONY: eco-final eco-views eco-signoff-run eco-frozen-bad eco-hold-lists eco-hold-bad
 
 eco-final: $(ECO_FINAL_FILES)
 eco-views: $(ECO_VIEW_FILES)
 
+# ---------------------------------------------------------------------------
+# Hold chains
+# ---------------------------------------------------------------------------
+
+# Made in the timing pass, one session a corner, as sign-off reads them
+eco-hold-lists: $(ECO_LAYOUT)/hold_slow.tsv $(ECO_LAYOUT)/hold_fast.tsv
+
+$(ECO_LAYOUT)/hold_%.tsv: $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb $(ECO_FINAL_DIR)/$(DESIGN_TOP).spef \
+    $(ECO_CONNECTIONS) $(SDC_FILES) eco/eco_hold.tcl
+	ECO_HOLD_CORNER=$* ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_OUT=$@ \
+	    $(LAYOUT_CMD) eco/eco_hold.tcl 2>&1 | tee $(ECO_LOG_DIR)/hold_$*.log
+	test -s $@
+
+$(ECO_DIR)/connections_hold.tsv: $(ECO_DIR)/connections.tsv $(ECO_BASE_DIR)/$(DESIGN_TOP).odb $(ECO_BASE_DEF) \
+    $(SDC_FILES) $(ECO_LAYOUT_SCRIPTS) eco/eco_hold.tcl eco/hold_fix.py
+	$(MAKE) eco-hold-lists ECO_LAYOUT=$(ECO_TIMING_DIR) ECO_CONNECTIONS=$(ECO_DIR)/connections.tsv
+	python3 eco/hold_fix.py --connections $(ECO_DIR)/connections.tsv --holds $(ECO_HOLD_LISTS) \
+	    --base-def $(ECO_BASE_DEF) --margin $(ECO_HOLD_MARGIN) --buffer-delay $(ECO_HOLD_BUFFER) \
+	    --out $@ --report $(ECO_DIR)/hold_report.txt > /dev/null
+
+# The chains must not be made for a hold path that passes no changed
+# cell, nor with too few free buffers
+eco-hold-bad: $(ECO_DIR)/connections.tsv $(ECO_BASE_DEF)
+	mkdir -p $(ECO_DIR)/hold_bad
+	rm -f $(ECO_DIR)/hold_bad/connections.tsv
+	! python3 eco/hold_fix.py --connections $(ECO_DIR)/connections.tsv \
+	    --holds tests/cases/eco_hold_bad/hold_slow.tsv --base-def $(ECO_BASE_DEF) \
+	    --margin $(ECO_HOLD_MARGIN) --buffer-delay 0.01 \
+	    --out $(ECO_DIR)/hold_bad/connections.tsv --report $(ECO_DIR)/hold_bad/hold_report.txt \
+	    > $(ECO_DIR)/hold_bad/hold_fix.log
+	test ! -e $(ECO_DIR)/hold_bad/connections.tsv
+	test "$$(grep -c '^FAIL' $(ECO_DIR)/hold_bad/hold_report.txt)" -eq 2
+
 # The connection changes go onto the base's final database. Nets that
 # gained or lost a pin lose their wires there.
-$(ECO_DIR)/patch/$(DESIGN_TOP).odb $(ECO_DIR)/patch/$(DESIGN_TOP).def $(ECO_DIR)/patch/changed_nets.txt &: \
+$(ECO_LAYOUT)/patch/$(DESIGN_TOP).odb $(ECO_LAYOUT)/patch/$(DESIGN_TOP).def $(ECO_LAYOUT)/patch/changed_nets.txt &: \
     $(ECO_BASE_DIR)/$(DESIGN_TOP).odb $(ECO_CONNECTIONS) eco/eco_patch.tcl
 	mkdir -p $(ECO_LOG_DIR)
 	$(LAYOUT_CMD) eco/eco_patch.tcl 2>&1 | tee $(ECO_LOG_DIR)/patch.log
 
 # The changed nets are routed in a session of their own, with every other
 # net held as special wiring
-$(ECO_DIR)/route/wires.txt: $(ECO_DIR)/patch/$(DESIGN_TOP).def $(ECO_DIR)/patch/changed_nets.txt \
+$(ECO_LAYOUT)/route/wires.txt: $(ECO_LAYOUT)/patch/$(DESIGN_TOP).def $(ECO_LAYOUT)/patch/changed_nets.txt \
     $(SDC_FILES) eco/eco_route.tcl eco/eco_wires.tcl flow/libraries.tcl
 	mkdir -p $(ECO_LOG_DIR)
 	$(LAYOUT_CMD) eco/eco_route.tcl 2>&1 | tee $(ECO_LOG_DIR)/route.log
 
 $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_FINAL_DIR)/$(DESIGN_TOP).v &: \
-    $(ECO_DIR)/patch/$(DESIGN_TOP).odb $(ECO_DIR)/route/wires.txt eco/eco_final.tcl eco/eco_wires.tcl
+    $(ECO_LAYOUT)/patch/$(DESIGN_TOP).odb $(ECO_LAYOUT)/route/wires.txt eco/eco_final.tcl eco/eco_wires.tcl
 	$(LAYOUT_CMD) eco/eco_final.tcl 2>&1 | tee $(ECO_LOG_DIR)/final.log
 
 # The flow's own scripts take the ECO's folder as their flow folder
 $(ECO_FINAL_DIR)/$(DESIGN_TOP).spef: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def flow/final_parasitics.tcl
-	FLOW_DIR=$(ECO_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit flow/final_parasitics.tcl 2>&1 | \
+	FLOW_DIR=$(ECO_LAYOUT) openroad -no_init -no_splash -threads $(THREADS) -exit flow/final_parasitics.tcl 2>&1 | \
 	    tee $(ECO_LOG_DIR)/final_parasitics.log
 	test -s $@
 
-$(ECO_DIR)/reports/final_slack.txt: $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb $(ECO_FINAL_DIR)/$(DESIGN_TOP).spef \
+$(ECO_LAYOUT)/reports/final_slack.txt: $(ECO_FINAL_DIR)/$(DESIGN_TOP).odb $(ECO_FINAL_DIR)/$(DESIGN_TOP).spef \
     $(SDC_FILES) flow/final_timing.tcl flow/corners.tcl
-	FLOW_DIR=$(ECO_DIR) $(LAYOUT_CMD) flow/final_timing.tcl 2>&1 | tee $(ECO_LOG_DIR)/final_timing.log
+	FLOW_DIR=$(ECO_LAYOUT) $(LAYOUT_CMD) flow/final_timing.tcl 2>&1 | tee $(ECO_LOG_DIR)/final_timing.log
 
 $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def flow/gds_merge.py
 	$(PYTHON_EXE) flow/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty '^fakeram' --out $@ 2>&1 | tee $(ECO_LOG_DIR)/gds.log
 
 # The layout tool draws no pictures, so OpenROAD renders the changed area
-$(ECO_FINAL_DIR)/$(DESIGN_TOP).png: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_DIR)/patch/changed_nets.txt eco/eco_picture.tcl
+$(ECO_FINAL_DIR)/$(DESIGN_TOP).png: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_LAYOUT)/patch/changed_nets.txt eco/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco_picture.tcl 2>&1 | \
 	    tee $(ECO_LOG_DIR)/picture.log
 	test -s $@

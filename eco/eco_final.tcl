@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set top       $::env(DESIGN_TOP)
-set eco_dir   $::env(ECO_DIR)
+set eco_dir   $::env(ECO_LAYOUT_DIR)
 set final_dir $eco_dir/final
 
 file mkdir $final_dir

@@ -4,7 +4,7 @@
 
 set top       $::env(DESIGN_TOP)
 set base_dir  $::env(ECO_BASE_DIR)
-set patch_dir $::env(ECO_DIR)/patch
+set patch_dir $::env(ECO_LAYOUT_DIR)/patch
 
 file mkdir $patch_dir
 read_db $base_dir/$top.odb

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set platform  $::env(PLATFORM_DIR)
-set eco_dir   $::env(ECO_DIR)
+set eco_dir   $::env(ECO_LAYOUT_DIR)
 set final_dir $eco_dir/final
 set top       $::env(DESIGN_TOP)
 

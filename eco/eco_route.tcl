@@ -4,8 +4,8 @@
 
 set platform  $::env(PLATFORM_DIR)
 set top       $::env(DESIGN_TOP)
-set patch_dir $::env(ECO_DIR)/patch
-set route_dir $::env(ECO_DIR)/route
+set patch_dir $::env(ECO_LAYOUT_DIR)/patch
+set route_dir $::env(ECO_LAYOUT_DIR)/route
 
 file mkdir $route_dir
 
