@@ -205,3 +205,33 @@ clock-report:
 # run on a copy of the RTL with its planted fault.
 check-assertions-bad:
 	scripts/assertions_bad.sh $(CHECK_DIR)/assertions
+
+# ---------------------------------------------------------------------------
+# Views against an earlier release
+# ---------------------------------------------------------------------------
+
+# The abstract and the timing models of the final layout against those of
+# an earlier release, in the folder VIEWS_OLD (its mws_top.lef and
+# mws_top_ss, _tt and _ff.lib), a report for the release notes
+VIEW_TAGS := ss tt ff
+
+.PHONY: compare-views compare-views-bad
+
+compare-views:
+	test -n "$(VIEWS_OLD)" || { echo "compare-views: VIEWS_OLD names no folder"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/compare_views.py --old-lef $(VIEWS_OLD)/$(DESIGN_TOP).lef --new-lef $(FINAL_DIR)/$(DESIGN_TOP).lef \
+	    --old-lib $(VIEW_TAGS:%=$(VIEWS_OLD)/$(DESIGN_TOP)_%.lib) --new-lib $(VIEW_TAGS:%=$(FINAL_DIR)/$(DESIGN_TOP)_%.lib) \
+	    --labels "$(VIEWS_OLD)" "$(FINAL_DIR)" > $(CHECK_DIR)/compare_views.txt; \
+	    status=$$?; cat $(CHECK_DIR)/compare_views.txt; exit $$status
+
+# The comparison must fail on copies that lose a pin and turn an arc
+compare-views-bad:
+	mkdir -p $(CHECK_DIR)/views_bad
+	sed -f tests/cases/views_bad/lef.sed $(FINAL_DIR)/$(DESIGN_TOP).lef > $(CHECK_DIR)/views_bad/$(DESIGN_TOP).lef
+	sed -f tests/cases/views_bad/lib.sed $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib > $(CHECK_DIR)/views_bad/$(DESIGN_TOP)_ss.lib
+	! python3 scripts/compare_views.py --old-lef $(FINAL_DIR)/$(DESIGN_TOP).lef --new-lef $(CHECK_DIR)/views_bad/$(DESIGN_TOP).lef \
+	    --old-lib $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib --new-lib $(CHECK_DIR)/views_bad/$(DESIGN_TOP)_ss.lib \
+	    > $(CHECK_DIR)/views_bad/compare_views.txt
+	grep -q '^DIFFERS  pins: 614 -> 613, removed 1: irq' $(CHECK_DIR)/views_bad/compare_views.txt
+	grep -q '^DIFFERS  arcs: .*removed 1.*added 1' $(CHECK_DIR)/views_bad/compare_views.txt

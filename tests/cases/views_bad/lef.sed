@@ -1,0 +1,1 @@
+/^  PIN irq$/,/^  END irq$/d

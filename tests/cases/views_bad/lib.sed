@@ -1,0 +1,1 @@
+0,/timing_type : setup_rising;/s//timing_type : setup_falling;/
