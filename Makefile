@@ -110,7 +110,7 @@ SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-netlist equiv signoff-floorplan \
-                  handoff-readback clock-report strip-paths
+                  handoff-readback clock-report strip-paths spare-cost
 
 .PHONY: signoff signoff-run signoff-floorplan
 

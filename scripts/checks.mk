@@ -235,3 +235,21 @@ compare-views-bad:
 	    > $(CHECK_DIR)/views_bad/compare_views.txt
 	grep -q '^DIFFERS  pins: 614 -> 613, removed 1: irq' $(CHECK_DIR)/views_bad/compare_views.txt
 	grep -q '^DIFFERS  arcs: .*removed 1.*added 1' $(CHECK_DIR)/views_bad/compare_views.txt
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Count, area and leakage at SS and TT of the spare cells, a report for the
+# power table. It fails on a layout without spares (SPARE_LAYOUT).
+SPARE_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
+
+.PHONY: spare-cost
+
+spare-cost:
+	mkdir -p $(CHECK_DIR)
+	for corner in SS TT; do \
+	  SPARE_LAYOUT=$(SPARE_LAYOUT) SPARE_CORNER=$$corner $(LAYOUT_CMD) scripts/spare_cost.tcl \
+	      > $(CHECK_DIR)/spare_cost_$$corner.log 2>&1 || { tail -1 $(CHECK_DIR)/spare_cost_$$corner.log; exit 1; }; \
+	  grep -E '^(spares|FIGURE)' $(CHECK_DIR)/spare_cost_$$corner.log; \
+	done
