@@ -200,8 +200,9 @@ $(ECO_FINAL_DIR)/$(DESIGN_TOP).gds: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def flow/gds_
 	    --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty '^fakeram' --out $@ 2>&1 | tee $(ECO_LOG_DIR)/gds.log
 
 # The layout tool draws no pictures, so OpenROAD renders the changed area
-$(ECO_FINAL_DIR)/$(DESIGN_TOP).png: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_LAYOUT)/patch/changed_nets.txt eco/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/eco_picture.tcl 2>&1 | \
+$(ECO_FINAL_DIR)/$(DESIGN_TOP).png: $(ECO_FINAL_DIR)/$(DESIGN_TOP).def $(ECO_LAYOUT)/patch/changed_nets.txt \
+    $(ECO_CONNECTIONS) eco/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui eco/eco_picture.tcl 2>&1 | \
 	    tee $(ECO_LOG_DIR)/picture.log
 	test -s $@
 

@@ -95,6 +95,17 @@ check bad_own    make own-checks-bad
 check reset_x_netlist make check-reset-x-netlist
 
 # ---------------------------------------------------------------------------
+# Spares, views and the trial metal-only ECO
+# ---------------------------------------------------------------------------
+
+check spares     make spare-cost
+check bad_views  make compare-views-bad
+check eco_derive make eco-derive eco-derive-null
+check bad_eco_derive make eco-derive-bad
+check eco_layout make eco-final eco-equiv
+check bad_eco_hold make eco-hold-bad
+
+# ---------------------------------------------------------------------------
 # Result
 # ---------------------------------------------------------------------------
 
