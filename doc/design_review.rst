@@ -236,8 +236,9 @@ the review of the plan for metal-only changes (plan, section 12).
      - The model writer carries the derates into the setup, hold, minimum
        period and pulse-width arcs, but never into clock-to-output or
        clock-tree arcs, with or without them. The Integration Notes keep
-       the weakness and the 5% late and early cell derate that the chip
-       must apply to the block's output arcs only.
+       the weakness and the cell derate that the chip must apply to the
+       block's output arcs only: 8% late and 5% early since release 1.2,
+       whose comparison showed the 5% late of earlier notes 3% short.
      - models at SS written with no, single and double derates compared
        arc by arc (Power Recovery in mws_top).
    * - DR-24
@@ -249,8 +250,9 @@ the review of the plan for metal-only changes (plan, section 12).
        special wiring and copies back only their wires. The ECO's
        targets bar moved and resized cells. The GDS is merged with
        explicit LEF paths, and sign-off's DRC and LVS judge it.
-     - run 29: 59 changed nets routed; the frozen figures of the trial's
-       whole sign-off have not been taken yet. make eco-frozen-bad.
+     - run 31: 61 changed nets routed, nets_rerouted 61, frozen 7 of 7
+       with 0 changes, 0 moved or resized cells; make eco-frozen-bad fails
+       on a moved inverter and filler.
    * - DR-25
      - A misreading shared by the trial's RTL and bench patches passes
        every check, since bench, gate-level runs and the rtl check all
@@ -269,9 +271,12 @@ the review of the plan for metal-only changes (plan, section 12).
      - Major
      - Revision moves are applied before the cones are compared, each
        input joins the nearest copy of its net, and a null ECO derives
-       nothing. Hold delay from spare buffers is not derived yet.
-     - run 29 (hold -7.5 ps, pending), run 30 (two spare buffers,
-       +13.8 ps); make eco-equiv, eco-derive-null, eco-derive-bad.
+       nothing. A timing pass of the ECO lists hold paths through its
+       cells at each corner, and spare buffer chains mend them ahead of
+       the final layout.
+     - run 29 (hold -7.5 ps), run 31 (two chained spare buffers, hold
+       +13.8 ps at sign-off); make eco-equiv, eco-derive-null,
+       eco-derive-bad, eco-hold-bad.
    * - DR-27
      - Inside make signoff, a failing base run would stop make before the
        trial, and two sign-off runs side by side exceed the memory.
