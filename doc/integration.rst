@@ -192,7 +192,7 @@ traffic), reads the activity of a window of 4,096 core_clk cycles into the
 routed layout with its parasitics, and reports the power at TT (0.70 V,
 25 C). The following table gives release 1.1 (run 23, commit 1cfe379) and
 release 1.2 (run 28) side by side, in mW. Release 1.0's figures stand in
-Lisboa-MWS Releases, sections 1.2 and 2.3.
+Lisboa-MWS Releases, sections 2.2 and 3.3.
 
 ==============================  =======  =======  =======  =======  =======  =======
 Group                           1.1      1.1      1.1      1.2      1.2      1.2
