@@ -50,6 +50,8 @@ Run  Date        Record                          Stage reached        Setup WNS 
 28   2026-12-23  Spares and Trial ECO, sec. 2    final, sign-off      +17.6 ps   0           +13.8 ps   0         0      45,831 um2
 29   2026-12-23  Spares and Trial ECO, sec. 3    trial ECO, final     +18.3 ps   0           -7.5 ps    0         0      45,831 um2
 30   2026-12-23  Spares and Trial ECO, sec. 3    trial ECO, final     +18.3 ps   0           +13.8 ps   0         0      not kept
+31   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
+32   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -90,3 +92,13 @@ are given in the record.
 Run 27 is the release build of commit d1b8006 from an empty build folder,
 recorded in Release 1.1 Build and Sign-off of mws_top; its layout equals
 run 23's.
+
+Runs 28 to 32 are recorded in Spare Cells and a Trial Metal-Only ECO in
+mws_top. Run 28 is the base layout of release 1.2 with its spares and
+revision ties. Runs 29 to 32 are the trial ECO on it: run 29 without hold
+delay, run 30 a copy with two spare buffers by hand, and runs 31 and 32
+the whole sign-off runs of the layout with the derived hold chains. Run 31
+failed only on a stale pending row and a missing record, and run 32, with
+``--record``, passed. Their areas are the base's, since an ECO adds no
+cell.
+
