@@ -217,7 +217,7 @@ VIEW_TAGS := ss tt ff
 
 .PHONY: compare-views compare-views-bad
 
-compare-views:
+compare-views: views
 	test -n "$(VIEWS_OLD)" || { echo "compare-views: VIEWS_OLD names no folder"; exit 1; }
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/compare_views.py --old-lef $(VIEWS_OLD)/$(DESIGN_TOP).lef --new-lef $(FINAL_DIR)/$(DESIGN_TOP).lef \
@@ -226,7 +226,7 @@ compare-views:
 	    status=$$?; cat $(CHECK_DIR)/compare_views.txt; exit $$status
 
 # The comparison must fail on copies that lose a pin and turn an arc
-compare-views-bad:
+compare-views-bad: views
 	mkdir -p $(CHECK_DIR)/views_bad
 	sed -f tests/cases/views_bad/lef.sed $(FINAL_DIR)/$(DESIGN_TOP).lef > $(CHECK_DIR)/views_bad/$(DESIGN_TOP).lef
 	sed -f tests/cases/views_bad/lib.sed $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib > $(CHECK_DIR)/views_bad/$(DESIGN_TOP)_ss.lib
