@@ -283,7 +283,8 @@ the review of the plan for metal-only changes (plan, section 12).
      - Major
      - make signoff runs the trial after the base's checks whatever their
        verdict, one run at a time, under its own configuration name.
-     - not yet run as a whole.
+     - run 33, the release build: base SIGNOFF PASS, then the trial's
+       build and SIGNOFF PASS in the same make signoff.
    * - DR-28
      - Spare flops without clock, scan or gate count as ungated flops and
        could hide a loss of gating, and the used one joins no chain.

@@ -52,6 +52,7 @@ Run  Date        Record                          Stage reached        Setup WNS 
 30   2026-12-23  Spares and Trial ECO, sec. 3    trial ECO, final     +18.3 ps   0           +13.8 ps   0         0      not kept
 31   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
 32   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
+33   2026-12-23  Release 1.2 Build, sec. 2, 3    release sign-off     +17.6 ps   0           +13.8 ps   0         0      45,831 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -101,4 +102,8 @@ the whole sign-off runs of the layout with the derived hold chains. Run 31
 failed only on a stale pending row and a missing record, and run 32, with
 ``--record``, passed. Their areas are the base's, since an ECO adds no
 cell.
+
+Run 33 is the release build of commit bb4fb79 from an empty build folder,
+base and trial ECO, recorded in Release 1.2 Build and Sign-off of mws_top;
+its layouts equal runs 28 and 31.
 
