@@ -127,6 +127,7 @@ Release  REVISION  ID
 1.0      0x01      0x4D575301
 1.1      0x01      0x4D575301
 1.2      0x02      0x4D575302
+1.3      0x03      0x4D575303
 =======  ========  ==========
 
 3.2 STATUS

@@ -6,8 +6,8 @@ index 3afefb9..54d25b0 100644
    localparam logic [11:0] REG_DROP_COUNT    = 12'h028;
    localparam logic [11:0] REG_SOLVE_CYCLES  = 12'h02C;
  
--  localparam logic [31:0] ID_VALUE = 32'h4D57_5302;
-+  localparam logic [31:0] ID_VALUE = 32'h4D57_5303;
+-  localparam logic [31:0] ID_VALUE = 32'h4D57_5303;
++  localparam logic [31:0] ID_VALUE = 32'h4D57_5304;
  
    localparam logic [31:0] STATUS_RUNNING       = 32'h0000_0001;
    localparam logic [31:0] STATUS_SOLVER_BUSY   = 32'h0000_0002;
@@ -189,8 +189,8 @@ index b3b9778..8987cc4 100644
        return 32'h0;
      end
      case (address[11:2])
--      10'd0:   return 32'h4D57_5302;
-+      10'd0:   return 32'h4D57_5303;
+-      10'd0:   return 32'h4D57_5303;
++      10'd0:   return 32'h4D57_5304;
        10'd2:   return status_expected();
        10'd4:   return {26'b0, model_irq_enable};
        10'd5:   return {16'b0, model_smooth};
@@ -208,8 +208,8 @@ index b3b9778..8987cc4 100644
      write_register(12'h008, 32'h0000_ffff);
      write_register(12'h020, 32'h0000_ffff);
      check_outputs();
--    check_register(12'h000, 32'h4D57_5302);
-+    check_register(12'h000, 32'h4D57_5303);
+-    check_register(12'h000, 32'h4D57_5303);
++    check_register(12'h000, 32'h4D57_5304);
      check_register(12'h004, 32'h0);
      check_register(12'h010, 32'h0);
  

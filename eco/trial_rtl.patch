@@ -6,8 +6,8 @@ index 6875c86..d9bba68 100644
    localparam logic [9:0]  INDEX_SOLVE_CYCLES  = 10'd11;
  
    localparam logic [23:0] ID_BLOCK            = 24'h4D_5753;
--  localparam logic [7:0]  ID_REVISION         = 8'h02;
-+  localparam logic [7:0]  ID_REVISION         = 8'h03;
+-  localparam logic [7:0]  ID_REVISION         = 8'h03;
++  localparam logic [7:0]  ID_REVISION         = 8'h04;
    localparam logic [15:0] SMOOTH_RESET        = 16'h0100;
    localparam logic [15:0] PRIOR_RESET         = 16'h0010;
    localparam logic [15:0] THRESHOLD_RESET     = 16'h0200;

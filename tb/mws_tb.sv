@@ -31,7 +31,7 @@ module mws_tb;
   localparam logic [11:0] REG_DROP_COUNT    = 12'h028;
   localparam logic [11:0] REG_SOLVE_CYCLES  = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D57_5302;
+  localparam logic [31:0] ID_VALUE = 32'h4D57_5303;
 
   localparam logic [31:0] STATUS_RUNNING       = 32'h0000_0001;
   localparam logic [31:0] STATUS_SOLVER_BUSY   = 32'h0000_0002;

@@ -372,7 +372,7 @@ module mws_regs_tb;
       return 32'h0;
     end
     case (address[11:2])
-      10'd0:   return 32'h4D57_5302;
+      10'd0:   return 32'h4D57_5303;
       10'd2:   return status_expected();
       10'd4:   return {26'b0, model_irq_enable};
       10'd5:   return {16'b0, model_smooth};
@@ -460,7 +460,7 @@ module mws_regs_tb;
     write_register(12'h008, 32'h0000_ffff);
     write_register(12'h020, 32'h0000_ffff);
     check_outputs();
-    check_register(12'h000, 32'h4D57_5302);
+    check_register(12'h000, 32'h4D57_5303);
     check_register(12'h004, 32'h0);
     check_register(12'h010, 32'h0);
 
