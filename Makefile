@@ -59,7 +59,8 @@ $(SYNTH_DIR)/$(DESIGN_TOP).v: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.
 # Layout
 # ---------------------------------------------------------------------------
 
-$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FILES) flow/floorplan.tcl flow/libraries.tcl
+$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v $(SDC_FILES) flow/floorplan.tcl flow/libraries.tcl \
+    flow/mws_top_pins.txt
 	mkdir -p $(LOG_DIR)
 	$(LAYOUT_CMD) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/floorplan.log
 
@@ -110,7 +111,7 @@ SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 
 SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-netlist equiv signoff-floorplan \
-                  handoff-readback clock-report strip-paths spare-cost
+                  handoff-readback clock-report strip-paths spare-cost check-pins
 
 .PHONY: signoff signoff-run signoff-floorplan
 

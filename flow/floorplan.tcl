@@ -218,17 +218,122 @@ tapcell -distance 20 \
 # Pins
 # ---------------------------------------------------------------------------
 
-proc edge_span {edge region} {
-  return [format "%s:%.2f-%.2f" $edge $::region_x0($region) $::region_x1($region)]
+# Every pin is placed where release 1.2 had it, from a table kept in the
+# repository rather than by place_pins, so that a change of the netlist
+# moves no pin.
+set pin_table flow/mws_top_pins.txt
+set pin_rows  [dict create]
+set channel   [open $pin_table]
+foreach line [split [read $channel] \n] {
+  set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+  if {[llength $fields] == 0} {
+    continue
+  }
+  if {[llength $fields] != 11 || [dict exists $pin_rows [lindex $fields 0]]} {
+    error "$pin_table: unread or repeated row: $line"
+  }
+  dict set pin_rows [lindex $fields 0] [lrange $fields 1 end]
+}
+close $channel
+
+# Ports against rows
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend ports [$bterm getName]
+  }
+}
+set unlisted {}
+foreach port $ports {
+  if {![dict exists $pin_rows $port]} {
+    lappend unlisted $port
+  }
+}
+set stale {}
+foreach port [dict keys $pin_rows] {
+  if {$port ni $ports} {
+    lappend stale $port
+  }
+}
+if {[llength $unlisted] || [llength $stale]} {
+  puts "Ports without a row: $unlisted"
+  puts "Rows without a port: $stale"
+  error "$pin_table: [llength $unlisted] ports without a row, [llength $stale] rows without a port"
 }
 
-set_io_pin_constraint -pin_names [get_ports s_match_*] -region [edge_span top solver]
-set_io_pin_constraint -pin_names [get_ports s_pix_a_*] -region [edge_span top view_a]
-set_io_pin_constraint -pin_names [get_ports s_pix_b_*] -region [edge_span top view_b]
-set_io_pin_constraint -pin_names [get_ports m_pix_*]   -region [edge_span bottom warp]
-set_io_pin_constraint -pin_names [get_ports {s_axil_* irq *_clk *_rst_n scan_*}] -region left:*
+# The layout tool writes every pin upright and centred on its shape, so
+# only orientation N can be reproduced. Pins stay PLACED, as place_pins
+# left them.
+dict for {port row} $pin_rows {
+  lassign $row direction edge layer x y orientation x0 y0 x1 y1
+  set io_type [[$block findBTerm $port] getIoType]
+  if {$io_type ne $direction} {
+    error "$pin_table: $port is $io_type, the table says $direction"
+  }
+  if {$orientation ne "N"} {
+    error "$pin_table: $port has orientation $orientation, only N can be placed"
+  }
+  place_pin -pin_name $port -layer $layer -placed_status \
+    -location [list [expr {$x + ($x0 + $x1) / 2.0}] [expr {$y + ($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+}
+puts "Pins: [dict size $pin_rows] placed from $pin_table"
 
-place_pins -hor_layers M4 -ver_layers M5
+# Interfaces on their edge spans
+proc edge_span {region} {
+  return [list [format %.2f $::region_x0($region)] [format %.2f $::region_x1($region)]]
+}
+
+set pin_spans [list \
+  {s_match_*}                           top    [edge_span solver] \
+  {s_pix_a_*}                           top    [edge_span view_a] \
+  {s_pix_b_*}                           top    [edge_span view_b] \
+  {m_pix_*}                             bottom [edge_span warp] \
+  {s_axil_* irq *_clk *_rst_n scan_*}   left   *]
+
+set die [$block getDieArea]
+set misplaced 0
+foreach port $ports {
+  set box  [[$block findBTerm $port] getBBox]
+  set side {}
+  if {[$box xMin] == [$die xMin]} {
+    lappend side left
+  }
+  if {[$box xMax] == [$die xMax]} {
+    lappend side right
+  }
+  if {[$box yMin] == [$die yMin]} {
+    lappend side bottom
+  }
+  if {[$box yMax] == [$die yMax]} {
+    lappend side top
+  }
+  set found {}
+  foreach {patterns edge span} $pin_spans {
+    foreach pattern $patterns {
+      if {$found eq {} && [string match $pattern $port]} {
+        set found [list $edge $span]
+      }
+    }
+  }
+  lassign $found edge span
+  if {$found eq {}} {
+    set problem "belongs to no interface"
+  } elseif {$side ne $edge} {
+    set problem "lies on edge {$side}, not on the $edge edge"
+  } elseif {$span ne "*" && ([$box xMin] < round([lindex $span 0] * $dbu)
+                             || [$box xMax] > round([lindex $span 1] * $dbu))} {
+    set problem "lies outside its span, $edge:[join $span -] um"
+  } else {
+    continue
+  }
+  puts [format "Pin %s at %.3f %.3f %s" $port \
+    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $problem]
+  incr misplaced
+}
+if {$misplaced} {
+  error "$misplaced pins lie outside the edge span of their interface"
+}
 
 # ---------------------------------------------------------------------------
 # Results

@@ -237,6 +237,29 @@ compare-views-bad: views
 	grep -q '^DIFFERS  arcs: .*removed 1.*added 1' $(CHECK_DIR)/views_bad/compare_views.txt
 
 # ---------------------------------------------------------------------------
+# Pins against the table of release 1.2
+# ---------------------------------------------------------------------------
+
+PIN_TABLE ?= flow/$(DESIGN_TOP)_pins.txt
+PINS_DEF  ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
+
+.PHONY: check-pins check-pins-bad
+
+check-pins:
+	python3 scripts/pin_table.py check $(PINS_DEF) $(PIN_TABLE)
+
+# A copy of the same DEF with irq moved along the west edge must fail on
+# that pin alone
+check-pins-bad:
+	mkdir -p $(CHECK_DIR)/pins_bad
+	sed -f tests/cases/pins_bad/move.sed $(PINS_DEF) > $(CHECK_DIR)/pins_bad/$(DESIGN_TOP).def
+	! python3 scripts/pin_table.py check $(CHECK_DIR)/pins_bad/$(DESIGN_TOP).def $(PIN_TABLE) \
+	    > $(CHECK_DIR)/pins_bad/check.log
+	grep -qx 'DIFFERS  irq  location 0.042 12.300 in the layout, 0.042 97.932 in the table' \
+	    $(CHECK_DIR)/pins_bad/check.log
+	grep -q '^pin_table: FAIL, .*, 1 difference ' $(CHECK_DIR)/pins_bad/check.log
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 

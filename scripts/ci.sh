@@ -78,6 +78,8 @@ check slack      make check-slack
 check bad_slack  make check-slack-bad
 check floorplan  python3 scripts/check_floorplan.py build/flow/final/mws_top.def
 check bad_floorplan make check-floorplan-bad
+check pins       make check-pins PINS_DEF=build/flow/final/mws_top.def
+check bad_pins   make check-pins-bad PINS_DEF=build/flow/final/mws_top.def
 check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
                    --out "$CI_DIR/early" -j "$JOBS"
 check equiv      make equiv
