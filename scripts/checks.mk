@@ -212,29 +212,50 @@ check-assertions-bad:
 
 # The abstract and the timing models of the final layout against those of
 # an earlier release, in the folder VIEWS_OLD (its mws_top.lef and
-# mws_top_ss, _tt and _ff.lib), a report for the release notes
-VIEW_TAGS := ss tt ff
+# mws_top_ss, _tt and _ff.lib), a report for the release notes. An arc's
+# delay or constraint that moves by more than VIEWS_TOLERANCE ps fails,
+# unless VIEWS_LISTED lists the move. The move of every table is written
+# to compare_views_arcs.txt.
+VIEW_TAGS       := ss tt ff
+VIEWS_TOLERANCE ?= 5.0
+VIEWS_LISTED    ?= doc/view_moves.txt
+
+COMPARE_VIEWS    = python3 scripts/compare_views.py --tolerance $(VIEWS_TOLERANCE)
 
 .PHONY: compare-views compare-views-bad
 
 compare-views: views
 	test -n "$(VIEWS_OLD)" || { echo "compare-views: VIEWS_OLD names no folder"; exit 1; }
 	mkdir -p $(CHECK_DIR)
-	python3 scripts/compare_views.py --old-lef $(VIEWS_OLD)/$(DESIGN_TOP).lef --new-lef $(FINAL_DIR)/$(DESIGN_TOP).lef \
+	$(COMPARE_VIEWS) --old-lef $(VIEWS_OLD)/$(DESIGN_TOP).lef --new-lef $(FINAL_DIR)/$(DESIGN_TOP).lef \
 	    --old-lib $(VIEW_TAGS:%=$(VIEWS_OLD)/$(DESIGN_TOP)_%.lib) --new-lib $(VIEW_TAGS:%=$(FINAL_DIR)/$(DESIGN_TOP)_%.lib) \
+	    --corners $(VIEW_TAGS) --listed-moves $(VIEWS_LISTED) --arc-table $(CHECK_DIR)/compare_views_arcs.txt \
 	    --labels "$(VIEWS_OLD)" "$(FINAL_DIR)" > $(CHECK_DIR)/compare_views.txt; \
 	    status=$$?; cat $(CHECK_DIR)/compare_views.txt; exit $$status
 
-# The comparison must fail on copies that lose a pin and turn an arc
+# The comparison must fail on copies that lose a pin, turn an arc and move
+# a clock-to-output table, and must pass that table where a listing covers it
+VIEWS_BAD := $(CHECK_DIR)/views_bad
+
 compare-views-bad: views
-	mkdir -p $(CHECK_DIR)/views_bad
-	sed -f tests/cases/views_bad/lef.sed $(FINAL_DIR)/$(DESIGN_TOP).lef > $(CHECK_DIR)/views_bad/$(DESIGN_TOP).lef
-	sed -f tests/cases/views_bad/lib.sed $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib > $(CHECK_DIR)/views_bad/$(DESIGN_TOP)_ss.lib
-	! python3 scripts/compare_views.py --old-lef $(FINAL_DIR)/$(DESIGN_TOP).lef --new-lef $(CHECK_DIR)/views_bad/$(DESIGN_TOP).lef \
-	    --old-lib $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib --new-lib $(CHECK_DIR)/views_bad/$(DESIGN_TOP)_ss.lib \
-	    > $(CHECK_DIR)/views_bad/compare_views.txt
-	grep -q '^DIFFERS  pins: 614 -> 613, removed 1: irq' $(CHECK_DIR)/views_bad/compare_views.txt
-	grep -q '^DIFFERS  arcs: .*removed 1.*added 1' $(CHECK_DIR)/views_bad/compare_views.txt
+	mkdir -p $(VIEWS_BAD)
+	sed -f tests/cases/views_bad/lef.sed $(FINAL_DIR)/$(DESIGN_TOP).lef > $(VIEWS_BAD)/$(DESIGN_TOP).lef
+	sed -f tests/cases/views_bad/lib.sed $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib | awk -f tests/cases/views_bad/shift.awk \
+	    > $(VIEWS_BAD)/$(DESIGN_TOP)_ss.lib
+	! $(COMPARE_VIEWS) --old-lef $(FINAL_DIR)/$(DESIGN_TOP).lef --new-lef $(VIEWS_BAD)/$(DESIGN_TOP).lef \
+	    --old-lib $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib --new-lib $(VIEWS_BAD)/$(DESIGN_TOP)_ss.lib \
+	    > $(VIEWS_BAD)/compare_views.txt
+	grep -q '^DIFFERS  pins: 614 -> 613, removed 1: irq' $(VIEWS_BAD)/compare_views.txt
+	grep -q '^DIFFERS  arcs: .*removed 1.*added 1' $(VIEWS_BAD)/compare_views.txt
+	grep -Eq '^DIFFERS  ss +core_clk +rising_edge .* \+40\.00  cell_rise of m_pix_tvalid.*, 1 beyond ' \
+	    $(VIEWS_BAD)/compare_views.txt
+	! $(COMPARE_VIEWS) --old-lef $(FINAL_DIR)/$(DESIGN_TOP).lef --new-lef $(VIEWS_BAD)/$(DESIGN_TOP).lef \
+	    --old-lib $(FINAL_DIR)/$(DESIGN_TOP)_ss.lib --new-lib $(VIEWS_BAD)/$(DESIGN_TOP)_ss.lib \
+	    --listed-moves tests/cases/views_bad/listed_moves.txt > $(VIEWS_BAD)/compare_views_listed.txt
+	grep -Eq '^listed   ss +core_clk +rising_edge .* \+40\.00  cell_rise of m_pix_tvalid.*, listed \+0\.00 to \+50\.00 ps$$' \
+	    $(VIEWS_BAD)/compare_views_listed.txt
+	grep -q '^DIFFERS  line [0-9]*, ff core_clk rising_edge .*: no arc of timing type rising_edge$$' \
+	    $(VIEWS_BAD)/compare_views_listed.txt
 
 # ---------------------------------------------------------------------------
 # Pins against the table of release 1.2
