@@ -23,6 +23,11 @@ CTS_TOOL_OPTIONS = -max_skew 25 -no_inverters
 
 export CTS_TOOL_OPTIONS
 
+# The layout tool's own rule that keeps the core_clk trunk on M6
+CLOCK_TRUNK_ROUTING = tools/clock_trunk_routing.tcl
+
+export CLOCK_TRUNK_ROUTING
+
 # The layout tool's design repair leaves the nets of ports under case
 # analysis unbuffered unless told. scan_en and scan_mode are such ports in
 # func, and their branches broke the slew limit at sign-off (54 SE pins at
