@@ -10,6 +10,32 @@ ROUTE_SETUP_BAR_PS ?= -50
 
 export ROUTE_SETUP_BAR_PS
 
+# Threshold of the clock cells (plan, section 13): cell delay is 85% of the
+# insertion delay, and SLVT cells are 16% faster at SS
+CLOCK_CELL_VT      ?= SL
+# Cells of the core_clk trunk: its repeaters and the region taps
+CLOCK_TRUNK_BUFFER ?= BUFx24_ASAP7_75t_$(CLOCK_CELL_VT)
+CLOCK_TAP_BUFFER   ?= BUFx16f_ASAP7_75t_$(CLOCK_CELL_VT)
+# Greatest step between trunk repeaters (plan, section 13)
+CLOCK_TRUNK_SPACING_UM ?= 190
+
+# Legs of cfg_clk's line, east and back, and their length
+CLOCK_CFG_SEGMENTS         ?= 2
+CLOCK_CFG_SEGMENT_UM       ?= 185
+# Pads in front of early taps, and the delay of one at SS that sets their
+# count
+CLOCK_PAD_BUFFER           ?= BUFx4_ASAP7_75t_$(CLOCK_CELL_VT)
+CLOCK_PAD_DELAY_PS         ?= 20
+# Kinds that may end a chain, with their delay against the plain pad at SS
+# from the SLVT Liberty (20 ps input slew, 3 fF): BUFx5 22.6 ps and BUFx6f
+# 16.9 ps against BUFx4's 25.9 ps
+CLOCK_PAD_TRIMS            ?= BUFx5 -3.3 BUFx6f -9.0
+# Target of each region's branches above the region's mean
+CLOCK_GROUP_OFFSET_PS      ?= 8
+
+export CLOCK_CELL_VT CLOCK_TRUNK_BUFFER CLOCK_TAP_BUFFER CLOCK_TRUNK_SPACING_UM CLOCK_PAD_BUFFER CLOCK_PAD_DELAY_PS \
+       CLOCK_GROUP_OFFSET_PS CLOCK_CFG_SEGMENTS CLOCK_CFG_SEGMENT_UM CLOCK_PAD_TRIMS
+
 .PHONY: cts route eco final gds
 
 cts:   $(FLOW_DIR)/cts.odb
@@ -24,7 +50,9 @@ gds:   $(FINAL_DIR)/$(DESIGN_TOP).gds
 # ---------------------------------------------------------------------------
 
 $(FLOW_DIR)/cts.odb: private THREADS = $(BACKEND_THREADS)
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/corners.tcl
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+    flow/corners.tcl \
+    $(CLOCK_TRUNK_ROUTING)
 	mkdir -p $(FLOW_DIR)/reports $(LOG_DIR)
 	$(LAYOUT_CMD) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
 
@@ -34,7 +62,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/corners.tcl
 
 # Timing repair on the routed wires, with the touched nets routed again
 $(FLOW_DIR)/eco.odb: private THREADS = $(BACKEND_THREADS)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/corners.tcl
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl
 	$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
 # ---------------------------------------------------------------------------

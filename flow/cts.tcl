@@ -20,6 +20,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 
+# The clock cells take their own threshold, the clock gates included
+set clock_vt $::env(CLOCK_CELL_VT)
+set clock_buffers [lmap size {4 8 12 16f 24} {format BUFx%s_ASAP7_75t_%s $size $clock_vt}]
+unset_dont_use [concat $clock_buffers [list ICGx1_ASAP7_75t_$clock_vt]]
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_$clock_vt]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
@@ -57,9 +68,49 @@ set_wire_rc -clock -layer M5
 set clock_slew_ps 55
 set_max_transition $clock_slew_ps -clock_path [all_clocks]
 
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# Each gate goes to the centre of its sinks, so that its branch starts where
+# its registers are and the tap of their region feeds it. The second pass
+# places the gates that drive gates by their sinks' new places.
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Trunk
+# ---------------------------------------------------------------------------
+
+# The tree builder grows each region's tree from its tap and keeps the
+# trunk as it stands
+source flow/clock_trunk.tcl
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+set_dont_touch [concat $clock_trunk_nets [list [$port_net getName] [$cfg_port_net getName]]]
+detailed_placement
+
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list $clock_buffers \
+  -root_buf [lindex $clock_buffers end] \
   -distance_between_buffers 100 \
   {*}$::env(CTS_TOOL_OPTIONS)
 
@@ -100,7 +151,7 @@ proc tree_leaves {net} {
 # stand just off the macro's pin edge. A register leaf that took SRAM
 # pins as well would slow down under their load.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt]
 set hung 0
 foreach {inst gate net} $sram_clocks {
   set pin [$inst findITerm clk]
@@ -207,7 +258,6 @@ global_connect
 # the tree's own nets behind clock gates span long wires. The driver of
 # each clock net over the slew aim is sized up one step, until none is left.
 set_propagated_clock [all_clocks]
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
@@ -240,41 +290,31 @@ for {set round 0} {$round < 6} {incr round} {
 }
 
 # ---------------------------------------------------------------------------
-# Balance of the two trees
+# Balance of the taps
 # ---------------------------------------------------------------------------
 
-# The tree of cfg_clk spans only the control region and comes out about
-# 400 ps ahead of core_clk, whose tree spans the strip. Every path between
-# the two is timed, so cfg_clk is delayed at its root by a chain of the
-# tree's own buffers until both reach their registers together at SS.
+# Each region's gated branches come up to the region's mean, then the taps
+# to each other, twice, since a pad's delay is an estimate
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+source flow/clock_balance.tcl
+set taps [lmap net $tap_nets {[$net getFirstOutput] getInst}]
+unset_dont_touch [lmap inst $trunk_cells {$inst getName}]
+unset_dont_touch $clock_trunk_nets
 estimate_parasitics -placement
-
-proc delay_cfg_clk {count} {
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -net [get_nets cfg_clk] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name cfg_clk_delay -net_name cfg_clk_delay
-  }
+balance_groups $taps $::env(CLOCK_GROUP_OFFSET_PS)
+detailed_placement
+for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -placement
-  return [mean_clock_arrival cfg_clk slow]
+  balance_taps $taps
+  detailed_placement
 }
-
-# Most of the chain goes in at once from the first buffer's delay, and the
-# rest one at a time, because the later stages come out a little slower
-set core_mean [mean_clock_arrival core_clk slow]
-set cfg_mean  [mean_clock_arrival cfg_clk slow]
-set delayed   [delay_cfg_clk 1]
-set stage     [expr {$delayed - $cfg_mean}]
-set count     [expr {int(0.8 * ($core_mean - $delayed) / $stage)}]
-set cfg_mean  [delay_cfg_clk $count]
-incr count
-while {$cfg_mean < $core_mean - 0.6 * $stage} {
-  set cfg_mean [delay_cfg_clk 1]
-  incr count
-}
-puts [format "Tree balance: core_clk %.1f ps, cfg_clk %.1f ps at SS after %d delay buffers" \
-  $core_mean $cfg_mean $count]
+estimate_parasitics -placement
+balance_cfg $taps $cfg_line_end
+detailed_placement
+check_placement
+set_dont_touch [lmap inst $trunk_cells {$inst getName}]
+set_dont_touch $clock_trunk_nets
 
 # ---------------------------------------------------------------------------
 # Timing repair

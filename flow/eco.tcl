@@ -93,14 +93,6 @@ set drv_before   [drv_count]
 puts [format "Routed: setup WNS %.1f ps, hold WNS %.1f ps, %d slew, capacitance or fanout misses" \
   $setup_before $hold_before $drv_before]
 
-# A routed database that meets timing with its margins passes unchanged
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $drv_before == 0} {
-  puts "ECO: nothing to repair"
-  write_db  $flow_dir/eco.odb
-  write_def $flow_dir/eco.def
-  exit
-}
-
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
@@ -119,74 +111,61 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
-
-global_route -start_incremental
-repair_limits
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-
-# Hold cells put on loaded nets drove them at up to 760 ps of slew, so the
-# limits are repaired once more behind them
-repair_limits
-
-# Cells that the repair left alone are locked while the new and resized
-# ones are legalized, so that only those move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_connect
-
-# Wires of every net whose pins changed, or whose cells changed or moved,
-# are taken up and routed anew
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
-        set changed 1
-        break
-      }
-    }
-  }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "ECO: wires of $touched nets taken up"
-global_route -end_incremental
-
 # ---------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Clock balance on the extracted wires
 # ---------------------------------------------------------------------------
+
+# The trees were balanced on placement estimates, which price long clock
+# wires differently from extraction, so each region's branches and the
+# taps are balanced once more here. Pad chains grow or shrink; their nets
+# are routed with the repair's.
+source flow/clock_balance.tcl
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend taps $inst
+  }
+}
+set trunk_cells [lmap inst $taps {$inst getName}]
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_cfg_line_* [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+  }
+}
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|cfg_line)_net_} [$net getName]] && [$net isDoNotTouch]} {
+    lappend trunk_nets [$net getName]
+  }
+}
+proc balance_clocks {} {
+  unset_dont_touch $::trunk_cells
+  unset_dont_touch $::trunk_nets
+  balance_groups $::taps $::env(CLOCK_GROUP_OFFSET_PS)
+  balance_taps $::taps
+  balance_cfg $::taps [$::block findInst clock_cfg_line_$::env(CLOCK_CFG_SEGMENTS)]
+  set_dont_touch $::trunk_cells
+  set_dont_touch $::trunk_nets
+}
+
+proc balance_taps_again {} {
+  unset_dont_touch $::trunk_cells
+  unset_dont_touch $::trunk_nets
+  balance_taps $::taps
+  balance_cfg $::taps [$::block findInst clock_cfg_line_$::env(CLOCK_CFG_SEGMENTS)]
+  set_dont_touch $::trunk_cells
+  set_dont_touch $::trunk_nets
+}
+
+proc repair_all {} {
+  repair_limits
+  repair_timing -setup -setup_margin $::setup_margin
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 5
+
+  # Hold cells put on loaded nets drove them at up to 760 ps of slew, so the
+  # limits are repaired once more behind them
+  repair_limits
+}
 
 proc route_violations {report} {
   if {![file exists $report]} {
@@ -203,29 +182,102 @@ proc route_violations {report} {
   return $count
 }
 
-set calls 0
-set violations -1
-while {$violations != 0 && $calls < 3} {
-  file delete -force $report_dir/eco_drc.rpt
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_TOOL_OPTIONS)
-  set violations [route_violations $report_dir/eco_drc.rpt]
-  incr calls
-  puts "Router violations after ECO call $calls: $violations"
-}
-if {$violations != 0} {
-  error "$violations router violations after the ECO route"
+# One round of changes on the routed database: the changes run between the
+# global router's incremental start and end, the cells that they left
+# alone are locked while the new and resized ones are legalized, the wires
+# of every net whose pins, cells or places changed are taken up, and only
+# those nets are routed again
+proc eco_round {round changes} {
+  global block report_dir rules
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets_before [$net getName] [net_pins $net]
+    }
+  }
+
+  global_route -start_incremental
+  foreach change $changes {
+    $change
+  }
+  # Cells that the repair left alone are locked while the new and resized
+  # ones are legalized, so that only those move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst] \
+          && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  # Wires of every net whose pins changed, or whose cells changed or moved,
+  # are taken up and routed anew
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state $inst]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  puts "ECO: wires of $touched nets taken up"
+  global_route -end_incremental
+  set calls 0
+  set violations -1
+  while {$violations != 0 && $calls < 3} {
+    file delete -force $report_dir/eco_drc_$round.rpt
+    detailed_route -output_drc $report_dir/eco_drc_$round.rpt -verbose 1 {*}$::env(DETAILED_ROUTE_TOOL_OPTIONS)
+    set violations [route_violations $report_dir/eco_drc_$round.rpt]
+    incr calls
+    puts "Router violations after ECO round $round, call $calls: $violations"
+  }
+  if {$violations != 0} {
+    error "$violations router violations after the ECO route"
+  }
+
+  set antennas [check_antennas -report_file $report_dir/eco_antenna_$round.rpt]
+  if {![string is integer -strict $antennas] || $antennas != 0} {
+    error "antenna check after the ECO route: '$antennas'"
+  }
+  extract_parasitics -for_timing -ext_model_file $rules
 }
 
-set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
-if {![string is integer -strict $antennas] || $antennas != 0} {
-  error "antenna check after the ECO route: '$antennas'"
-}
+# The first round balances the clocks and repairs timing. Its new pads and
+# rerouted nets move the taps' arrivals a little, so the second balances
+# the taps and cfg_clk again on the wires of the first.
+eco_round 1 {balance_clocks repair_all}
+eco_round 2 {balance_taps_again repair_all}
 
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $rules
 write_slack $report_dir/eco_slack.txt a
 puts [format "ECO: setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, misses %d to %d" \
   $setup_before [worst_slack max] $hold_before [worst_slack min] $drv_before [drv_count]]
