@@ -189,13 +189,32 @@ sram-paths:
 
 # Insertion delay and spread of each clock tree at SS and FF, a report for
 # the integration notes
-.PHONY: clock-report
+.PHONY: clock-report clock-breakdown clock-report-bad
 
 clock-report:
 	mkdir -p $(CHECK_DIR)
 	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
 	    $(LAYOUT_CMD) scripts/clock_arrivals.tcl > $(CHECK_DIR)/clock_arrivals.log 2>&1; \
-	    status=$$?; grep '^clock' $(CHECK_DIR)/clock_arrivals.log; exit $$status
+	    status=$$?; grep '^clock' $(CHECK_DIR)/clock_arrivals.log; test $$status -eq 0
+	python3 scripts/clock_targets.py $(CHECK_DIR)/clock_arrivals.log
+
+# Insertion delay of core_clk split by stage, at SS and FF
+clock-breakdown:
+	mkdir -p $(CHECK_DIR)
+	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
+	    CLOCK_NAME=core_clk $(LAYOUT_CMD) scripts/clock_breakdown.tcl > $(CHECK_DIR)/clock_breakdown.log 2>&1; \
+	    status=$$?; grep '^breakdown' $(CHECK_DIR)/clock_breakdown.log; exit $$status
+
+# The targets must fail on release 1.2's report and on one with a wide
+# spread and a late cfg_clk at FF
+clock-report-bad:
+	mkdir -p $(CHECK_DIR)/clock_bad
+	! python3 scripts/clock_targets.py tests/cases/clock_bad/clock_arrivals.log > $(CHECK_DIR)/clock_bad/release_1.2.txt
+	grep -q '^FAIL  core_clk mean arrival at SS 536.7 ps' $(CHECK_DIR)/clock_bad/release_1.2.txt
+	grep -q '^FAIL  cfg_clk mean arrival at SS +52.1 ps' $(CHECK_DIR)/clock_bad/release_1.2.txt
+	! python3 scripts/clock_targets.py tests/cases/clock_bad/clock_arrivals_spread.log > $(CHECK_DIR)/clock_bad/spread.txt
+	grep -q '^FAIL  core_clk spread at SS 61.4 ps' $(CHECK_DIR)/clock_bad/spread.txt
+	grep -q '^FAIL  cfg_clk mean arrival at FF +19.3 ps' $(CHECK_DIR)/clock_bad/spread.txt
 
 # ---------------------------------------------------------------------------
 # RTL assertions
