@@ -1,5 +1,5 @@
 # ===========================================================================
-# equiv.mk  eqcheck of the last layout netlist against the RTL
+# equiv.mk  eqcheck of the layout netlist and of surviving mutants
 # ===========================================================================
 
 # The routed netlist, as the final stage writes it
@@ -38,3 +38,38 @@ equiv: $(EQUIV_INPUTS)
 equiv-broken: $(EQUIV_INPUTS)
 	mkdir -p $(EQUIV_DIR)
 	bash tools/equiv_run.sh $(EQUIV_NETLIST) $(EQUIV_DIR)/broken broken 2>&1 | tee $(EQUIV_DIR)/broken.log
+
+# ---------------------------------------------------------------------------
+# Mutants that change no output
+# ---------------------------------------------------------------------------
+
+# The row_ready case differs at the line buffer's own ports, so the target
+# fails on it (Verification Plan, section 4.6); the miss stands in
+# signoff/pending
+MUTANT_DIR     ?= build/mutants
+MUTANT_CASES   ?= setup_count row_ready
+MUTANT_THREADS ?= $(THREADS)
+MUTANT_WALL_S  ?= 900
+
+export MUTANT_THREADS MUTANT_WALL_S
+
+MUTANT_INPUTS := design.json $(RTL_FILES) tools/mutant_equiv.sh tools/mutant_gates.tcl \
+                 $(wildcard tools/mutant_hints/*.lec tests/cases/mutants/*/*)
+
+.PHONY: mutant-proofs mutant-proofs-bad
+
+mutant-proofs: $(MUTANT_INPUTS)
+	mkdir -p $(MUTANT_DIR)
+	failed=0; \
+	for case in $(MUTANT_CASES); do \
+	  bash tools/mutant_equiv.sh tests/cases/mutants/$$case $(MUTANT_DIR)/$$case 2>&1 \
+	    | tee $(MUTANT_DIR)/$$case.log || failed=1; \
+	done; \
+	exit $$failed
+
+# Bit 1 of the same increment inverted ends setup early. The check must
+# find that difference, not refuse the input or run out of time.
+mutant-proofs-bad: $(MUTANT_INPUTS)
+	mkdir -p $(MUTANT_DIR)
+	bash tools/mutant_equiv.sh tests/cases/mutants/setup_count_bad $(MUTANT_DIR)/setup_count_bad bad 2>&1 \
+	  | tee $(MUTANT_DIR)/setup_count_bad.log
