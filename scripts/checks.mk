@@ -41,7 +41,8 @@ $(CHECK_DIR)/reset_x/cells.v:
 
 check-reset-x-netlist: $(CHECK_DIR)/reset_x/cells.v
 	test -f $(RESET_X_NETLIST)
-	printf '%s\n' $(RESET_X_NETLIST) $< tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv \
+	printf '%s\n' $(RESET_X_NETLIST) $< tb/models/ICGx1_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_SL.sv \
+	    tb/models/fakeram_256x128.sv \
 	    tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv tb/reset_x/mws_reset_x_tb.sv \
 	    > $(CHECK_DIR)/reset_x/netlist.f
 	scripts/reset_x.sh "$(SIM_CMD)" $(CHECK_DIR)/reset_x/netlist.f $(CHECK_DIR)/reset_x/netlist.log
@@ -81,6 +82,7 @@ $(POWER_DIR)/netlist.f: power-netlist $(POWER_FILES) $(CHECK_DIR)/reset_x/cells.
 	mkdir -p $(@D)
 	printf '// %s\n' "$$(date -r $(POWER_NETLIST) -u +%FT%T)" > $@.new
 	printf '%s\n' $(POWER_NETLIST) $(CHECK_DIR)/reset_x/cells.v tb/models/ICGx1_ASAP7_75t_L.sv \
+	    tb/models/ICGx1_ASAP7_75t_SL.sv \
 	    tb/power/fakeram_256x128.sv tb/power/fakeram7_64x256.sv tb/power/fakeram_256x64.sv >> $@.new
 	grep '^tb/' $(POWER_FILES) | grep -v '^tb/models/' >> $@.new
 	echo tb/power/mws_power_window.sv >> $@.new

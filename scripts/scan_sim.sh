@@ -47,7 +47,7 @@ done
 yosys -q -l "$work/cells.log" -p "${libraries[*]} write_verilog -noattr $work/cells.v" \
   > /dev/null 2>&1 || fail "yosys could not write the cell models, see $work/cells.log"
 
-models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
+models=(tb/models/ICGx1_ASAP7_75t_L.sv tb/models/ICGx1_ASAP7_75t_SL.sv tb/models/fakeram_256x128.sv
         tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv)
 
 # Every cell of the netlist must have a model

@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_SL.sv    Model of the SLVT integrated clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_SL (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Enable latch, open while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
