@@ -15,8 +15,10 @@ it. Runs are those of Lisboa-MWS Verification Plan, section 4. DR-1 to DR-13
 come from the first review, and DR-14 to DR-17 from a second reading of the
 same plan. DR-18 to DR-20 come from the review of the later change that
 filters each row in its line-buffer pair and sends the solution one vertex a
-cycle. DR-21 to DR-23 come from the review of release 1.0, and DR-24 to DR-28 from
-the review of the plan for metal-only changes (plan, section 12).
+cycle. DR-21 to DR-23 come from the review of release 1.0, DR-24 to DR-28 from
+the review of the plan for metal-only changes (plan, section 12), and DR-29
+to DR-33 from the review of the plan for release 1.3, with pins held and a
+designed clock distribution (plan, section 13).
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +295,59 @@ the review of the plan for metal-only changes (plan, section 12).
        chain check counts scan flops only; the used spare flop is listed
        as outside the chains.
      - run 28: 98.6% with the spares, 99.5% without; floorplan check 7/7.
+   * - DR-29
+     - A delay chain of cells can't balance cfg_clk at SS and FF at once:
+       on run 28 cfg_clk is 52.1 ps after core_clk at SS and 4.3 ps at FF,
+       one BUFx4 of the chain is 25.8 ps at SS and 15.1 ps at FF, and no
+       chain length comes within 15 ps at both.
+     - Major
+     - cfg_clk runs through a line of the trunk's wire rule and repeater,
+       east and back over two legs of 185 um, for core_clk's wire share,
+       and pads make up the cell share at SS, on estimates and again on
+       extracted wires.
+     - runs 41 to 43 and 45: make clock-report, both corners;
+       make clock-report-bad.
+   * - DR-30
+     - A trunk with taps and trees built per net leaves gated branches
+       unbalanced (84 ps of skew on 72 gates in the sign-off command's
+       notes), so the spread would pass 51.4 ps and port registers the
+       port skew limit.
+     - Major
+     - Each region's tree is grown by the tree builder from its tap with
+       the gates in it, and a scripted step pads every leaf and gate that
+       drives registers alone up to its region's mean, then the taps to
+       each other, on estimates and twice on extracted wires.
+     - runs 35 to 43 and 45 (run record Clock Distribution of mws_top);
+       make clock-report spread; the sign-off command's clocks check.
+   * - DR-31
+     - A lower insertion delay moves every clock arc of the views by about
+       90 ps, which a chip balanced to release 1.2 would meet as lost hold
+       on m_pix_* at FF, and the view comparison failed only on a missing
+       port or arc.
+     - Major
+     - The comparison reports each arc's move and fails past 5 ps unless
+       the release lists the move; the Integration Notes and release notes
+       give the insertion delay of 1.3 against 1.2 at SS, TT and FF.
+     - make compare-views against release 1.2 with the listed moves; make
+       compare-views-bad.
+   * - DR-32
+     - The kit's M7 runs north-south and carries 112 grid straps, so a
+       trunk along the strip can't be on M7; M6 holds most router
+       violations of the narrow-bus run.
+     - Minor
+     - The trunk runs on M6 at minimum width and double spacing (the
+       kit's rules forbid a double width on M6), with drops on the
+       vertical layers, and the record compares M6 wire and router
+       violations with run 28.
+     - run 45: router violations 0, M6 wire in the run record.
+   * - DR-33
+     - Release 1.2's final DEF is a build product, and a rerun of the pin
+       table's writer in a 1.3 checkout would read 1.3's own DEF, placed
+       from the table, and could never find an error.
+     - Minor
+     - The table is committed as source with release 1.2's commit and run
+       in its header and its writer named as run once; a script compares
+       any final DEF's pins with it and fails on a difference.
+     - make check-pins on run 34 (release 1.2's layout) and on every final
+       layout in CI; make check-pins-bad.
+

@@ -67,13 +67,15 @@ The exact shapes are in the LEF abstract of the hand-off folder (section
 11). The north pins face the dewarp engine's outputs and the south pins the
 NoC bridge, as the floorplan of the specification places them.
 
-**The pins moved against release 1.1.** ``make compare-views`` compares the
-abstract and the timing models of a build with those of an earlier release,
-and on run 28 against release 1.1 (run 23) it found every pin on the same
-edge and layer and with the same shape size, but the pins' order along the
-edges changed. They slid along the edges by up to 61.9 um on the north
-edge, 32.5 um on the south edge and 9.0 um on the west edge. A chip that
-placed release 1.1 must therefore re-route its connections to the block.
+**The pins hold their release 1.2 positions from release 1.2 on.** The
+floorplan places every pin from a table committed as source
+(``flow/mws_top_pins.txt``), written once from release 1.2's final layout,
+and ``make check-pins`` fails on any final layout whose pins differ from
+it. ``make compare-views`` against release 1.2 finds every pin on the same
+edge, layer, place and size, none slid. Against release 1.1 the pins of
+release 1.2 had slid along their edges by up to 61.9 um on the north edge,
+32.5 um on the south edge and 9.0 um on the west edge, so a chip that
+placed release 1.1 must re-route its connections to the block once.
 
 3. Clocks
 =========
@@ -85,31 +87,55 @@ between the two is timed inside the block, so their pin arrivals must match
 within the hold margin of the crossing paths, and no synchronizer stands
 between them.
 
-Both trees are built from the west edge, a trunk along the strip with the
-port registers balanced to the mean arrival. ``make clock-report`` gives
-their arrivals from the clock pins on the final layout of run 28, each the
-mean of the early and late arrival, in the following table.
+core_clk runs from its pin on a trunk along the strip to a tap in each
+region, and each region's tree grows from its tap; cfg_clk runs through a
+line of the trunk's rule out and back before its own tree (Mesh-Warp Seam
+Stitcher plan, section 13). ``make clock-report`` gives their arrivals from
+the clock pins on the final layout of run 45, each the mean of the early
+and late arrival, in the following table.
 
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 Clock     Corner  Sinks        Least   Mean         Most    Spread       Port skew
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
-core_clk  SS      19,015 regs  522.4   536.7 ps     573.8   51.4 ps      12.2 ps
-core_clk  SS      19 SRAMs     504.6   538.1 ps     556.7   52.1 ps
-core_clk  FF      19,015 regs  323.5   338.8 ps     361.4   38.0 ps      11.0 ps
-core_clk  FF      19 SRAMs     316.9   338.2 ps     351.0   34.2 ps
-cfg_clk   SS      151 regs     577.6   588.8 ps     590.2   12.5 ps      3.4 ps
-cfg_clk   FF      151 regs     338.4   343.1 ps     345.9   7.5 ps       3.0 ps
+core_clk  SS      19,015 regs  389.9   410.7 ps     425.2   35.3 ps      16.0 ps
+core_clk  SS      19 SRAMs     384.0   406.8 ps     431.8   47.8 ps
+core_clk  FF      19,015 regs  248.8   281.6 ps     306.1   57.3 ps      27.3 ps
+core_clk  FF      19 SRAMs     258.1   278.8 ps     286.5   28.4 ps
+cfg_clk   SS      151 regs     406.6   416.3 ps     419.0   12.5 ps      2.4 ps
+cfg_clk   FF      151 regs     283.9   290.0 ps     291.5   7.7 ps       1.4 ps
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 
 Port skew is the sign-off clocks check's figure: the greatest distance of a
 register on a port path from the mean arrival of its clock (at most 37.0 ps
 for core_clk and 74.1 ps for cfg_clk), over 488 port registers of core_clk
-and 83 of cfg_clk. The sign-off command's mean arrivals are 536.8 ps
-(core_clk) and 589.4 ps (cfg_clk) at SS and 338.8 and 343.2 ps at FF,
-within 0.6 ps of the table's. The 184 spare flops have their clock pins
-tied and are sinks of neither tree (section 14). The chip's clock tree must
-deliver both clocks to the block's pins aligned; the block's own insertion
-delay is inside its timing views.
+and 83 of cfg_clk. The sign-off command's mean arrivals at SS, TT and FF
+are 410.7, 326.9 and 281.7 ps for core_clk and 416.5, 334.8 and 290.1 ps
+for cfg_clk. The 184 spare flops have their clock pins tied and are sinks
+of neither tree (section 14). The chip's clock tree must deliver both
+clocks to the block's pins aligned; the block's own insertion delay is
+inside its timing views.
+
+**The insertion delay moved against release 1.2, an interface change.**
+The registers now receive core_clk about 126 ps earlier at SS, so every
+clock arc of the timing models moved. At SS the core_clk clock-to-output
+delays are 70 to 225 ps shorter and the input setup constraints 73 to
+261 ps longer, since the paths behind the ports changed as well, and a
+chip that balanced its own registers to release 1.2's arrival loses hold
+margin on the block's outputs by as much as the outputs moved. The models' clock tree paths at
+the smallest input transition, from ``make views`` on runs 34 and 45, are
+given in the following table in ps, as least and most.
+
+========  =========================  =========================
+Corner    core_clk, 1.2 / 1.3        cfg_clk, 1.2 / 1.3
+========  =========================  =========================
+SS        480.6-566.0 / 364.8-425.4  565.2-593.5 / 390.5-412.2
+TT        367.8-432.5 / 284.7-345.2  418.7-438.1 / 315.9-331.8
+FF        303.9-361.1 / 238.4-305.8  332.3-347.1 / 275.4-288.0
+========  =========================  =========================
+
+``make compare-views`` against release 1.2 lists every moved arc by
+corner, clock and timing type, and passes only while each move lies in
+the range that ``doc/view_moves.txt`` states for it.
 
 4. Resets
 =========

@@ -653,3 +653,100 @@ proves the connections, and the ECO has its own sign-off configuration
 with the same limits and a frozen comparison against the base's final DEF
 that keeps its base layers, placement, pins, pin order, outline and clock
 tree, except for the spare flops that the ECO clocks.
+
+13. Clock Distribution
+======================
+
+13.1 Structure
+--------------
+
+core_clk enters on the west edge at y = 90.7 um and must reach 19,015
+flops and 19 SRAMs along the 606 um strip, through two gating levels: a
+unit gate per unit and bank gates below it. 93% of the flops sit behind two
+gates, 6% behind one and 72 behind none. On release 1.2's final layout the
+stock tree reached the registers 536.7 ps after the pin at SS, and the
+stage-by-stage breakdown (``make clock-breakdown``, run record Clock
+Distribution of mws_top) put 85% of that in cells and 15% in wire, over
+16.2 cells a path: eight cells before the unit gate, four between the two
+gates and three below them. The distribution is therefore built to cut
+cell delay and the levels above the gates, in the following parts.
+
+===========  ==================================================================
+Part         Form
+===========  ==================================================================
+Trunk        three BUFx24 repeaters on M6 from the pin east to the last tap
+Taps         a BUFx16f at each region's centre on the trunk, one per region
+Trees        the tree builder's tree below each tap, with the gates in it
+Gates        each clock gate at the centre of its sinks before the trees
+SRAM gates   beside the macro's pin, hung on the nearest register leaf net
+Pads         chains of BUFx4 that delay early branches, balanced at SS
+cfg_clk      a line of the trunk's rule and repeater, east and back, then pads
+===========  ==================================================================
+
+Every clock cell is SLVT. At SS a loaded SLVT buffer is 16% faster than
+the LVT one (BUFx16f at 46 fF: 32.4 against 38.4 ps), and the clock holds
+about 2,100 of the block's 100,000 cells, so the SLVT share stays far below
+the specification's 32%.
+
+13.2 Trunk
+----------
+
+The trunk runs on M6, the horizontal layer between the grid's M7 straps,
+at minimum width and twice the minimum spacing. A wider wire gains
+nothing: the kit's rules forbid an M6 width that is an even multiple of
+32 nm, and the extraction rules hold one width a layer, so a 160 nm trunk
+extracted with the same 11.9 ohm/um as a 32 nm one. With that resistance r,
+an extracted capacitance c of about 0.12 fF/um and a repeater delay t of
+about 25 ps at SS, the repeater step that gives the least delay per micron
+is sqrt(2t / rc), or 188 um, so repeaters stand at most 190 um apart: at
+1.0, 176.2 and 351.5 um for the last tap at 526.7 um. The trunk, its taps
+and the pin's net are dont_touch, so the tree builder grows a tree below
+each tap and repair leaves them.
+
+13.3 Balance
+------------
+
+A balance point is a gate that drives registers alone, a leaf buffer of
+registers that no such gate covers, or a tap. Each point's registers are
+timed at SS, as the mean of their early and late arrival, and the chain of
+pads in front of the point is set to the count that brings them nearest
+the target, growing or shrinking. A pad is about 20 ps, and the last pad of
+a chain may be a BUFx5 or BUFx6f, 3.3 or 9.0 ps faster, which halves the
+step. Within each region every point comes up to the region's mean plus
+8 ps, and points later than that stay. The taps then come to the latest tap
+that has no pads left to give up.
+
+The clock tree stage balances on placement estimates. The layout's
+routed stage balances the points and taps again on extracted wires, and a
+second round the taps alone, since the first round's pads and reroutes
+move them by some picoseconds. Only the changed nets are routed again.
+
+13.4 cfg_clk
+------------
+
+cfg_clk's 151 registers sit by its pin, a few cells below it. Its mean
+arrival must be within 15 ps of core_clk's at SS and at FF, and a chain of
+cells can't do that: core_clk's wire delay is nearly the same at FF as at
+SS while its cell delay falls to 62%, so a cell chain that matches one
+corner misses the other by a quarter of the cell share. cfg_clk therefore
+runs through a line of the trunk's rule and repeater, out east and back
+over two legs of 185 um, whose wire delay stands in for core_clk's wire
+share, and pads at the end of the line make up the cell share at SS.
+Each leg's length follows from the share to be matched, about 75 ps of
+wire at SS on core_clk's registers less the few ps of cfg_clk's own tree.
+
+13.5 Targets
+------------
+
+The clock targets are checked on the final layout by ``make clock-report``
+and are listed in the following table. The port-register skew stays within
+the locked limits of the sign-off command's clocks check.
+
+============================================  ==================
+Target                                        Limit
+============================================  ==================
+core_clk mean register arrival at SS          at most 450 ps
+core_clk spread of register arrivals at SS    at most 51.4 ps
+cfg_clk mean arrival against core_clk's, SS   within 15 ps
+cfg_clk mean arrival against core_clk's, FF   within 15 ps
+============================================  ==================

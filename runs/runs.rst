@@ -53,6 +53,19 @@ Run  Date        Record                          Stage reached        Setup WNS 
 31   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
 32   2026-12-23  Spares and Trial ECO, sec. 4    trial ECO, sign-off  +18.2 ps   0           +13.8 ps   0         0      45,831 um2
 33   2026-12-23  Release 1.2 Build, sec. 2, 3    release sign-off     +17.6 ps   0           +13.8 ps   0         0      45,831 um2
+34   2026-12-24  Clock Distribution, sec. 1      final, GDS           +17.6 ps   0           +13.8 ps   0         0      45,831 um2
+35   2026-12-24  Clock Distribution, sec. 2      clock tree, stopped  not timed  not timed   not timed  n/a       n/a    not kept
+36   2026-12-24  Clock Distribution, sec. 2      final, GDS           -25.3 ps   -884.5 ps   +7.0 ps    0         0      not kept
+37   2026-12-24  Clock Distribution, sec. 2      clock tree, stopped  not timed  not timed   not timed  n/a       n/a    not kept
+38   2026-12-24  Clock Distribution, sec. 2      clock tree, stopped  not timed  not timed   not timed  n/a       n/a    not kept
+39   2026-12-24  Clock Distribution, sec. 2      clock tree, stopped  not timed  not timed   not timed  n/a       n/a    not kept
+40   2026-12-24  Clock Distribution, sec. 2      final, GDS           +14.3 ps   0           +13.8 ps   0         0      not kept
+41   2026-12-24  Clock Distribution, sec. 2      final, GDS           +11.8 ps   0           +5.8 ps    0         0      not kept
+42   2026-12-24  Clock Distribution, sec. 2      final, GDS           -6.1 ps    -24.6 ps    +12.7 ps   0         0      not kept
+43   2026-12-24  Clock Distribution, sec. 2      final, GDS           +6.3 ps    0           +12.7 ps   0         0      not kept
+44   2026-12-24  Clock Distribution, sec. 2      final, GDS           -8.2 ps    -50.2 ps    +13.0 ps   0         0      not kept
+45   2026-12-24  Clock Distribution, sec. 3      final, GDS           +4.7 ps    0           +11.5 ps   0         0      45,369 um2
+46   2026-12-24  Clock Distribution, sec. 3      final, sign-off      +4.5 ps    0           +11.4 ps   0         0      45,369 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -107,3 +120,13 @@ Run 33 is the release build of commit bb4fb79 from an empty build folder,
 base and trial ECO, recorded in Release 1.2 Build and Sign-off of mws_top;
 its layouts equal runs 28 and 31.
 
+Runs 34 to 46 are recorded in Clock Distribution of mws_top. Run 34
+rebuilds release 1.2's layout, whose clock tree is broken down there.
+Runs 35 to 45 weigh designs of the clock distribution: runs 35 and 37 to
+39 stopped after the tree and were judged on its estimates, and runs 36
+and 40 to 44 ran to the GDS with the flow's own final figures; runs 35 to
+43 used release 1.2's placed netlist. Run 45 is the layout of the release
+1.3 candidate, with revision 0x03 and the pins from the table, and run 46
+the whole sign-off run on it with ``--record``, SIGNOFF PASS with 28
+checks; its setup is the worst at SS and its hold the worst over all
+corners in both modes.

@@ -191,7 +191,7 @@ sram-paths:
 
 # Insertion delay and spread of each clock tree at SS and FF, a report for
 # the integration notes
-.PHONY: clock-report clock-breakdown clock-report-bad
+.PHONY: clock-report clock-breakdown clock-report-bad clock-picture
 
 clock-report:
 	mkdir -p $(CHECK_DIR)
@@ -206,6 +206,14 @@ clock-breakdown:
 	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
 	    CLOCK_NAME=core_clk $(LAYOUT_CMD) scripts/clock_breakdown.tcl > $(CHECK_DIR)/clock_breakdown.log 2>&1; \
 	    status=$$?; grep '^breakdown' $(CHECK_DIR)/clock_breakdown.log; exit $$status
+
+# The core_clk trunk and the cfg_clk line drawn from the final DEF
+clock-picture:
+	mkdir -p $(CHECK_DIR)
+	CLOCK_DEF=$(FLOW_DIR)/final/$(DESIGN_TOP).def CLOCK_IMAGE=$(CHECK_DIR)/clock_trunk.png \
+	    QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -gui scripts/clock_picture.tcl 2>&1 | \
+	    tee $(CHECK_DIR)/clock_picture.log | grep '^Clock picture'
+	test -s $(CHECK_DIR)/clock_trunk.png
 
 # The targets must fail on release 1.2's report and on one with a wide
 # spread and a late cfg_clk at FF
