@@ -4,8 +4,8 @@
 
 # Sourced by the clock tree stage on the placed design, before the trees
 # are built. The trunk runs east from the core_clk pin above the SRAM row,
-# with a repeater at each region's centre, and each region's sinks move to
-# a tap buffer of their own on it. The derivation of the buffer kind, the
+# with repeaters at equal steps, and each region's sinks move to a tap
+# buffer of their own at the region's centre. The derivation of the buffer kind, the
 # spacing and the wire rule stands in the plan, section 13.
 
 set block [ord::get_db_block]
