@@ -27,8 +27,8 @@ keep  = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree
 # the nearest cfg_clk leaf, so it reads as removed and added in the
 # placement and as a sink added to the clock tree, though it stays in its
 # place. The names follow from the derivation on the base's final layout.
-except = ["spare_g02_dff_1", "u_regs.error_seen$_SDFF_PP0_"]
-reason = "the spare flop spare_g02_dff_1 becomes the ERROR_SEEN register u_regs.error_seen$_SDFF_PP0_ in its place, clocked from the cfg_clk leaf clknet_leaf_6_cfg_clk"
+except = ["spare_g02_dff_0", "u_regs.error_seen$_SDFF_PP0_"]
+reason = "the spare flop spare_g02_dff_0 becomes the ERROR_SEEN register u_regs.error_seen$_SDFF_PP0_ in its place, clocked from the cfg_clk leaf clknet_leaf_5_clock_cfg_line_net_2"
 
 # ---------------------------------------------------------------------------
 # Targets of the ECO
