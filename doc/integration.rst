@@ -628,9 +628,11 @@ A metal-only ECO on this block takes the following steps.
    base's final DEF (``build/flow/final/mws_top.def``) and keeps the base
    layers, placement, pins, pin order, outline and clock tree, and its own
    targets allow no cell moved and none resized. The except list names each
-   spare flop that the ECO uses under both its names, with the reason. The
-   trial's flop is listed as ``spare_g02_dff_1`` and
-   ``u_regs.error_seen$_SDFF_PP0_``, because it takes the register's name
+   spare flop that the ECO uses under both its names, with the reason, as
+   the derivation on the base's final layout chose it. On release 1.2 the
+   trial's flop was ``spare_g02_dff_1``, on the 1.3 candidate it is
+   ``spare_g02_dff_0``, each listed with ``u_regs.error_seen$_SDFF_PP0_``,
+   because it takes the register's name
    and joins a cfg_clk leaf, so that it reads as removed, added and a new
    clock sink though it stays in its place.
 

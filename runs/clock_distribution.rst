@@ -170,8 +170,42 @@ view B tap, and the line's two legs beside its west part.
    :width: 700
    :alt: core_clk trunk and cfg_clk line of run 45
 
-4. Not Checked Here
-===================
+4. Trial Metal-Only ECO on the Candidate (run 47)
+=================================================
+
+``make signoff`` then built the trial metal-only ECO on run 45, with its
+revision moved to 0x04. The derivation used 27 spare cells of group g02,
+the flop ``spare_g02_dff_0`` among them on the cfg_clk leaf
+``clknet_leaf_5_clock_cfg_line_net_2``, and the timing pass found no hold
+path under its 10 ps margin through an ECO cell, so no hold chain was
+added; the router left no violation. The ECO's sign-off run with
+``--record`` took 63 minutes and passed 28 checks, and failed the frozen
+check, as given in the following table.
+
+=======================  ==================================================
+Figure                   Run 47
+=======================  ==================================================
+Frozen                   base layers, pins, pin order and outline: 0
+                         changes; placement and clock tree: 1 change each,
+                         ``spare_g02_dff_0`` removed, which the except list
+                         did not name
+cells_added, removed     1 and 1, the spare flop under its two names
+cells_moved, resized     0 and 0
+nets_rerouted            67, the clock leaf
+                         ``clknet_leaf_5_clock_cfg_line_net_2`` among them
+Setup, worst, SS         +5.4 ps (base +4.5 ps)
+Hold, worst              +11.4 ps (base +11.4 ps)
+=======================  ==================================================
+
+The configuration's except list named release 1.2's flop,
+``spare_g02_dff_1``, and the derivation on the new base chose
+``spare_g02_dff_0``, so the frozen check failed on the stale name alone.
+The list now names the flop that the derivation chose. The frozen check
+alone was run again on the same layout with the corrected list (its
+result is given in section 5); the whole ECO sign-off was not run again.
+
+5. Not Checked Here
+====================
 
 The breakdowns of runs 35 to 39 rest on placement estimates, which price
 long clock wires up to 15% above extraction. The pads' delay is an

@@ -66,6 +66,7 @@ Run  Date        Record                          Stage reached        Setup WNS 
 44   2026-12-24  Clock Distribution, sec. 2      final, GDS           -8.2 ps    -50.2 ps    +13.0 ps   0         0      not kept
 45   2026-12-24  Clock Distribution, sec. 3      final, GDS           +4.7 ps    0           +11.5 ps   0         0      45,369 um2
 46   2026-12-24  Clock Distribution, sec. 3      final, sign-off      +4.5 ps    0           +11.4 ps   0         0      45,369 um2
+47   2026-12-24  Clock Distribution, sec. 4      trial ECO, sign-off  +5.4 ps    0           +11.4 ps   0         0      45,369 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -129,4 +130,7 @@ and 40 to 44 ran to the GDS with the flow's own final figures; runs 35 to
 1.3 candidate, with revision 0x03 and the pins from the table, and run 46
 the whole sign-off run on it with ``--record``, SIGNOFF PASS with 28
 checks; its setup is the worst at SS and its hold the worst over all
-corners in both modes.
+corners in both modes. Run 47 is the trial metal-only ECO on run 45, whose sign-off run failed
+only its frozen check, on a spare flop's name that the configuration still
+gave as release 1.2's; the frozen check alone was run again with the
+chosen flop's name.
