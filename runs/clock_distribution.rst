@@ -200,9 +200,11 @@ Hold, worst              +11.4 ps (base +11.4 ps)
 The configuration's except list named release 1.2's flop,
 ``spare_g02_dff_1``, and the derivation on the new base chose
 ``spare_g02_dff_0``, so the frozen check failed on the stale name alone.
-The list now names the flop that the derivation chose. The frozen check
-alone was run again on the same layout with the corrected list (its
-result is given in section 5); the whole ECO sign-off was not run again.
+The list now names the flop that the derivation chose, and the frozen
+check alone, run again on the same layout with that list (``signoff run
+signoff/mws_top_eco.toml --only frozen``), passed all 7 items in 5
+minutes. The whole ECO sign-off was not run again, so the trial on the
+1.3 candidate has no SIGNOFF PASS yet.
 
 5. Not Checked Here
 ====================
