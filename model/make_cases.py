@@ -15,7 +15,16 @@
 #   band S frame F               start the band of seam S, frame F on both
 #                                pixel inputs, and end when its first beat
 #                                has been taken on both
+#   band S frame F checked R     as band S frame F, and the run ends once
+#                                rows 0 to R - 1 of it have been checked
+#   band S frame F rows R        send rows 0 to R - 1 of the band alone,
+#                                which the block halts on or discards
+#   band S frame F rows R view B band T frame G
+#                                as band S frame F rows R on view A, while
+#                                view B sends band T of frame G
 #   skip band S frame F          the band is not sent
+#   list S frame F beats N discarded
+#                                send the next N beats to the halted block
 #   write NAME VVVV during solve N
 #                                write the register while solve N runs
 #   cfg_reset during solve N     pulse cfg_rst_n while solve N runs
@@ -24,7 +33,7 @@
 #                                R of that band has been taken
 
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -157,6 +166,18 @@ WORKLOAD_FIELDS = (
     Field(384, 0, (1536, 256), -1280, 2560, (256, 0), (960, 192)),
     Field(-512, 0, (1024, 256), 1280, -2560, (256, 0), (1280, 128)),
 )
+WORKLOAD_FRAME_SHIFT = 160
+
+
+# Rows of a band sent to a halted block, more than the ring holds, rows of a
+# band that halts the block, and rows of the last band that a run checks
+CUT_ROWS = 16
+HALT_ROWS = 4
+ROWS_CHECKED = 64
+
+# Leading beats of the sequence case's frame 1 seam 0 list that lie below
+# the band, so that each one taken into the list before the halt is dropped
+WINDOW_BEATS = 16
 
 
 def workload_case():
@@ -165,16 +186,38 @@ def workload_case():
                                     confidence=(224, 255))
     seam1, planted1 = field_matches(random, WORKLOAD_FIELDS[1], 256, 6, place=edge_place,
                                     confidence=(224, 255))
+    lists = {(0, 0): seam0, (1, 0): seam1}
+    for frame in (1, 2):
+        for seam in range(2):
+            field = WORKLOAD_FIELDS[seam].moved(WORKLOAD_FRAME_SHIFT * frame)
+            lists[seam, frame], _ = field_matches(random, field, 224, 12, place=edge_place,
+                                                  confidence=(224, 255))
+
+    def send(seam, frame):
+        return ("list", seam, frame, beats(lists[seam, frame], seam))
+
     steps = [
         ("regs", 0x0100, 0x0010, 0x0200),
         ("start",),
-        ("list", 0, 0, beats(seam0, 0)),
-        ("list", 1, 0, beats(seam1, 1)),
+        send(0, 0),
+        send(1, 0),
         ("wait", (0, 1)),
         ("band", 0, 0),
+        ("comment", "each frame 1 list is offered while the frame 0 band of its seam is warped"),
+        send(0, 1),
         ("band", 1, 0),
+        send(1, 1),
+        ("comment", "frame 1 then sends its bands in swapped order: the seam 1 band halts the"),
+        ("comment", "block while the seam 1 solve runs, and the seam 0 band is discarded"),
+        ("cut", 1, 1, HALT_ROWS),
+        ("cut", 0, 1, CUT_ROWS),
+        ("start",),
+        ("comment", "frame 2 is solved from the solutions of frame 1"),
+        send(0, 2),
+        send(1, 2),
+        ("band", 0, 2, ROWS_CHECKED),
     ]
-    return steps, {"planted": [planted0, planted1]}
+    return steps, {"planted": [planted0, planted1], "lists": lists}
 
 
 def match_group(random, count, columns, rows, dx, dy):
@@ -222,7 +265,8 @@ def edges_case():
         ("list", 0, 0, beats(seam0, 0)),
         ("list", 1, 0, beats(EMPTY_SEAM, 1)),
         ("band", 0, 0),
-        ("band", 1, 0),
+        ("comment", "view B loses its seam 1 band and sends the next seam 0 band"),
+        ("split", 1, 0, 0, 1, HALT_ROWS),
     ]
     return steps, {}
 
@@ -231,37 +275,104 @@ SEQUENCE_FIELDS = (
     Field(-384, 0, (1280, 128), 256, -256, (256, 64), (896, 128)),
     Field(512, 0, (768, 64), -384, 128, (256, 64), (1152, 128)),
 )
+SEQUENCE_FRAMES = 3
 
 
 def sequence_case():
     random = Random(0x5E90)
     lists = {}
-    for frame in range(2):
+    for frame in range(SEQUENCE_FRAMES):
         for seam in range(2):
             field = SEQUENCE_FIELDS[seam].moved(96 * frame)
             lists[seam, frame], _ = field_matches(random, field, 200 + 20 * seam, 16)
 
-    # frame 1 seam 1: a full list on one vertex, so its weight reaches 256 x 255
+    # frame 0 seam 1: a full list on one vertex, so its weight reaches 256 x 255
     # and its disparity sums come near the 24-bit limit
-    lists[1, 1] = [model.Match(256, 1920, 2047, -2048, 255)] * 256
+    lists[1, 0] = [model.Match(256, 1920, 2047, -2048, 255)] * 256
+
+    # frame 1 seam 0: the list opens with matches below the band, which the
+    # block drops where it takes them before the halt
+    lists[0, 1] = [replace(match, y=model.BAND_HEIGHT + index) if index < WINDOW_BEATS else match
+                   for index, match in enumerate(lists[0, 1])]
+
+    def send(seam, frame):
+        return ("list", seam, frame, beats(lists[seam, frame], seam))
+
+    def discard(seam, frame):
+        return ("lost", seam, frame, beats(lists[seam, frame], seam))
+
     steps = [
         ("regs", 0x00C0, 0x0040, 0x0180),
         ("start",),
-        ("list", 0, 0, beats(lists[0, 0], 0)),
+        send(0, 0),
         ("comment", "START while running is ignored"),
         ("start",),
-        ("list", 1, 0, beats(lists[1, 0], 1)),
+        send(1, 0),
         ("wait", (0, 1)),
         ("start",),
         ("band", 0, 0),
-        ("skip", 1, 0),
-        ("comment", "the seam 0 list of frame 1 is offered while band 0 of frame 0 is still warped"),
-        ("band", 0, 1),
-        ("list", 0, 1, beats(lists[0, 1], 0)),
-        ("list", 1, 1, beats(lists[1, 1], 1)),
-        ("band", 1, 1),
+        ("band", 1, 0),
+        ("comment", "frame 1 loses its seam 0 band, and its seam 1 band arrives ahead of the"),
+        ("comment", "frame 1 lists and halts the block. The seam 0 list starts two cycles after"),
+        ("comment", "the band, and both lists are discarded."),
+        ("skip", 0, 1),
+        ("cut", 1, 1, CUT_ROWS),
+        discard(0, 1),
+        discard(1, 1),
+        ("start",),
+        ("comment", "the frame 2 band waits in the ring for its list"),
+        ("band", 0, 2, ROWS_CHECKED),
+        send(0, 2),
+        send(1, 2),
     ]
-    return steps, {"full_vertex": lists[1, 1]}
+    return steps, {"full_vertex": lists[1, 0], "lists": lists}
+
+
+HALT_FIELDS = (
+    Field(256, -128, (1152, 96), -384, 256, (256, 64), (1024, 128)),
+    Field(-640, 128, (896, 128), 512, -384, (256, 64), (768, 96)),
+)
+
+# The solver unit bench cuts list 1 or 2 of this case at beat 100 and halts
+# there. Each of those lists opens with matches below the band, so that
+# beats dropped ahead of the cut are counted too.
+HALT_CUT_BEAT = 100
+HALT_LEADING_DROPS = 8
+
+
+def halt_case():
+    random = Random(0x4A17)
+    lists = {}
+    for frame in range(2):
+        for seam in range(2):
+            field = HALT_FIELDS[seam].moved(128 * frame)
+            lists[seam, frame], _ = field_matches(random, field, 210 + 30 * seam, 12)
+
+    for seam, frame in ((1, 0), (0, 1)):
+        lists[seam, frame] = [replace(match, y=model.BAND_HEIGHT + 2 * index)
+                              if index < HALT_LEADING_DROPS else match
+                              for index, match in enumerate(lists[seam, frame])]
+
+    # frame 1 seam 1: a full list on one vertex, solved from a nonzero prior
+    lists[1, 1] = [model.Match(384, 2944, -2048, 2047, 255)] * 256
+
+    def send(seam, frame):
+        return ("list", seam, frame, beats(lists[seam, frame], seam))
+
+    steps = [
+        ("regs", 0x0140, 0x0030, 0x0200),
+        ("start",),
+        send(0, 0),
+        send(1, 0),
+        ("wait", (0, 1)),
+        ("band", 0, 0),
+        ("comment", "each frame 1 list follows the frame 0 band of its seam"),
+        send(0, 1),
+        ("band", 1, 0),
+        send(1, 1),
+        ("band", 0, 1, ROWS_CHECKED),
+    ]
+    return steps, {"lists": lists}
 
 
 CORE_RESET_FIELDS = (
@@ -323,6 +434,7 @@ CASE_BUILDERS = {
     "sequence": sequence_case,
     "core_reset": core_reset_case,
     "cfg_reset": cfg_reset_case,
+    "halt": halt_case,
 }
 
 # ---------------------------------------------------------------------------
@@ -341,9 +453,17 @@ def script_line(step):
     if kind == "wait":
         return "wait ready " + " ".join(str(seam) for seam in step[1])
     if kind == "band":
-        return "band %d frame %d" % step[1:]
+        line = "band %d frame %d" % step[1:3]
+        return line + " checked %d" % step[3] if len(step) > 3 else line
+    if kind == "cut":
+        return "band %d frame %d rows %d" % step[1:]
     if kind == "skip":
         return "skip band %d frame %d" % step[1:]
+    if kind == "split":
+        return "band %d frame %d rows %d view B band %d frame %d" % (step[1], step[2], step[5],
+                                                                  step[3], step[4])
+    if kind == "lost":
+        return "list %d frame %d beats %d discarded" % (step[1], step[2], len(step[3]))
     if kind == "write":
         return "write %s %04x during solve %d" % step[1:]
     if kind == "cfg_reset":
@@ -360,6 +480,7 @@ def run_case(steps):
     lines = []
     match_beats = []
     band_order = []
+    band_rows = []
     for step in steps:
         kind = step[0]
         line = script_line(step)
@@ -382,8 +503,23 @@ def run_case(steps):
         elif kind == "band":
             stitcher.band(step[1], step[2])
             band_order.append((step[1], step[2]))
+            band_rows.append(step[3] if len(step) > 3 else model.BAND_HEIGHT)
+        elif kind == "cut":
+            bands_before = len(stitcher.bands)
+            stitcher.band(step[1], step[2])
+            assert not stitcher.running and len(stitcher.bands) == bands_before
         elif kind == "skip":
-            assert stitcher.state[step[1]] in (model.READY, model.SOLVING)
+            assert stitcher.running and stitcher.band_seam == step[1]
+        elif kind == "split":
+            bands_before = len(stitcher.bands)
+            stitcher.band(step[1], step[2], seam_b=step[3])
+            assert not stitcher.running and len(stitcher.bands) == bands_before
+        elif kind == "lost":
+            solves_before = len(stitcher.solves)
+            for tdata, tlast, tuser in step[3]:
+                stitcher.match_beat(tdata, tlast, tuser)
+            match_beats.extend(step[3])
+            assert not stitcher.running and len(stitcher.solves) == solves_before
         elif kind == "write":
             assert len(stitcher.solves) == step[3] + 1
             stitcher.write(step[1], step[2])
@@ -398,7 +534,9 @@ def run_case(steps):
     assert not stitcher.pending_bands and not stitcher.pending_beats
     warped = [(band.seam, band.frame) for band in stitcher.bands]
     assert warped == band_order, (warped, band_order)
-    return stitcher, lines, match_beats
+    # Only the last band of a run may be checked in part
+    assert all(rows == model.BAND_HEIGHT for rows in band_rows[:-1])
+    return stitcher, lines, match_beats, band_rows
 
 
 # ---------------------------------------------------------------------------
@@ -410,7 +548,7 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(name, stitcher, lines, match_beats):
+def write_case(name, stitcher, lines, match_beats, band_rows):
     folder = CASES / name
     folder.mkdir(parents=True, exist_ok=True)
     first_regs = next(line for line in lines if line.startswith("regs"))
@@ -421,7 +559,8 @@ def write_case(name, stitcher, lines, match_beats):
                 ["%017x" % ((int(tlast) << 65) | (tuser << 64) | tdata)
                  for tdata, tlast, tuser in match_beats])
     write_lines(folder / "rows.hex",
-                ["%08x" % value for band in stitcher.bands for value in band.hashes])
+                ["%08x" % value for band, rows in zip(stitcher.bands, band_rows)
+                 for value in band.hashes[:rows]])
     counts = []
     grids = []
     for record in stitcher.solves:
@@ -501,25 +640,105 @@ def summary(name, stitcher, extra):
 # ---------------------------------------------------------------------------
 
 
+def differing_rows(band, grid, rows):
+    other = model.warp_band(grid, band.frame, band.seam)
+    return int(np.count_nonzero(other.hashes[:rows] != band.hashes[:rows]))
+
+
+def solved_again(stitcher, matches, prior):
+    registers = stitcher.registers
+    return model.solve(matches, prior, registers["SMOOTH"], registers["PRIOR"],
+                       registers["THRESHOLD"]).solution
+
+
+def check_priors(solves):
+    # Each solve starts from the last solve of its seam, across the halt
+    for index, record in enumerate(solves):
+        earlier = [other for other in solves[:index] if other.seam == record.seam]
+        if earlier:
+            assert np.array_equal(record.result.prior, earlier[-1].result.solution)
+
+
+def check_workload(stitcher, extra):
+    solves = stitcher.solves
+    assert stitcher.band_skipped == 1
+    assert [(band.seam, band.frame) for band in stitcher.bands] == [(0, 0), (1, 0), (0, 2)]
+    assert [record.seam for record in solves] == [0, 1, 0, 1, 0, 1]
+    check_priors(solves)
+
+    # The checked rows of frame 2 tell its solution from the frame 1 solution
+    # that was never warped, and from one solved from the priors of frame 0
+    last = stitcher.bands[2]
+    stale = solved_again(stitcher, extra["lists"][0, 2], solves[0].result.solution)
+    for grid in (solves[2].result.solution, stale):
+        assert differing_rows(last, grid, ROWS_CHECKED) > ROWS_CHECKED // 2
+
+
+def check_sequence(stitcher, extra):
+    solves = stitcher.solves
+    lists = extra["lists"]
+    assert stitcher.band_skipped == 1
+    assert [(band.seam, band.frame) for band in stitcher.bands] == [(0, 0), (1, 0), (0, 2)]
+    assert [record.seam for record in solves] == [0, 1, 0, 1]
+    check_priors(solves)
+
+    weight, disparity = model.spread(extra["full_vertex"], [True] * 256)
+    assert weight[30, 2] == 256 * 255 and weight.sum() == 256 * 255
+    assert disparity[0, 30, 2] == 256 * 32624 and disparity[1, 30, 2] == -256 * 32640
+    assert all(match.y >= model.BAND_HEIGHT for match in lists[0, 1][:WINDOW_BEATS])
+
+    # The checked rows of frame 2 tell its solution from the frame 0 solution,
+    # from one solved from a zero prior, and from one whose prior is a solve
+    # of the discarded frame 1 list
+    last = stitcher.bands[2]
+    prior = solves[0].result.solution
+    kept = [match for match in lists[0, 1] if match.y < model.BAND_HEIGHT]
+    through_frame1 = solved_again(stitcher, lists[0, 2], solved_again(stitcher, kept, prior))
+    zero_prior = solved_again(stitcher, lists[0, 2], model.zero_grid())
+    for grid in (prior, through_frame1, zero_prior):
+        assert differing_rows(last, grid, ROWS_CHECKED) > ROWS_CHECKED // 2
+
+
+def check_halt(stitcher, extra):
+    solves = stitcher.solves
+    lists = extra["lists"]
+    assert stitcher.band_skipped == 0
+    assert [record.seam for record in solves] == [0, 1, 0, 1]
+    check_priors(solves)
+
+    # Both cut lists are longer than the cut, and every frame 1 solve
+    # differs from one solved from a zero prior
+    for seam, frame in ((1, 0), (0, 1)):
+        assert len(lists[seam, frame]) > HALT_CUT_BEAT
+        assert all(match.y >= model.BAND_HEIGHT
+                   for match in lists[seam, frame][:HALT_LEADING_DROPS])
+    assert [record.dropped for record in solves] == [0, HALT_LEADING_DROPS, HALT_LEADING_DROPS, 0]
+    for index in (2, 3):
+        record = solves[index]
+        kept = [match for match in lists[record.seam, 1] if match.y < model.BAND_HEIGHT]
+        zero_prior = solved_again(stitcher, kept, model.zero_grid())
+        assert not np.array_equal(zero_prior, record.result.solution)
+
+
 def check_case(name, stitcher, extra):
     solves = stitcher.solves
     if name == "edges":
         assert (solves[0].stored, solves[0].dropped) == (256, 4)
         assert solves[1].stored == 1 and not solves[1].result.solution.any()
-        assert stitcher.drop_count == 4
+        assert stitcher.drop_count == 4 and stitcher.band_skipped == 1
+        assert [(band.seam, band.frame) for band in stitcher.bands] == [(0, 0)]
         for left, right, top, bottom in edge_reach(stitcher.bands[0]).values():
             assert max(left, top) <= -193 and min(right, bottom) >= 193
+    if name == "workload":
+        check_workload(stitcher, extra)
     if name == "sequence":
-        assert stitcher.band_skipped == 1
-        weight, disparity = model.spread(extra["full_vertex"], [True] * 256)
-        assert weight[30, 2] == 256 * 255 and weight.sum() == 256 * 255
-        assert disparity[0, 30, 2] == 256 * 32624 and disparity[1, 30, 2] == -256 * 32640
-        assert np.array_equal(solves[2].result.prior, solves[0].result.solution)
-        assert np.array_equal(solves[3].result.prior, solves[1].result.solution)
+        check_sequence(stitcher, extra)
     if name == "core_reset":
         assert not solves[2].result.prior.any() and not solves[3].result.prior.any()
         assert np.array_equal(solves[2].result.solution, solves[0].result.solution)
         assert np.array_equal(solves[3].result.solution, solves[1].result.solution)
+    if name == "halt":
+        check_halt(stitcher, extra)
     if name == "cfg_reset":
         assert solves[0].result.smooth == 0x0100
         assert solves[1].result.smooth == 0x0800
@@ -529,9 +748,9 @@ def check_case(name, stitcher, extra):
 def main(names):
     for name in names or CASE_BUILDERS:
         steps, extra = CASE_BUILDERS[name]()
-        stitcher, lines, match_beats = run_case(steps)
+        stitcher, lines, match_beats, band_rows = run_case(steps)
         check_case(name, stitcher, extra)
-        write_case(name, stitcher, lines, match_beats)
+        write_case(name, stitcher, lines, match_beats, band_rows)
         summary(name, stitcher, extra)
 
 

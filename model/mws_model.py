@@ -349,7 +349,6 @@ class Stitcher:
         self.state = [IDLE, IDLE]
         self.prior_valid = [False, False]
         self.solution = [zero_grid(), zero_grid()]
-        self.skip_pending = [False, False]
         self.match_seam = 0
         self.band_seam = 0
         self.band_sync = True
@@ -360,7 +359,6 @@ class Stitcher:
         self.outlier_count = [0, 0]
         self.pending_beats = deque()
         self.pending_bands = deque()
-        self.band_arrived = False
 
     def cfg_reset(self):
         self.registers = dict(REGISTER_RESET)
@@ -376,6 +374,19 @@ class Stitcher:
         self.band_seam = 0
         self.band_sync = True
 
+    # Solves run at once here, so none is still running at a halt, and every
+    # solution stored before it stays as the prior of its seam.
+    def halt(self):
+        self.band_skipped += 1
+        self.running = False
+        self.state = [IDLE, IDLE]
+        self.match_seam = 0
+        self.band_seam = 0
+        self.list_matches = []
+        self.list_dropped = 0
+        self.pending_beats.clear()
+        self.pending_bands.clear()
+
     # Stream inputs
 
     def match_beat(self, tdata, tlast, tuser):
@@ -384,14 +395,18 @@ class Stitcher:
         self.pending_beats.append((tdata, tlast, tuser))
         self.advance()
 
-    def band(self, seam, frame):
+    # seam_b is the seam of the band that view B sends at the same time, where
+    # it differs from view A's
+    def band(self, seam, frame, seam_b=None):
         if not self.running:
             return
+        seam_b = seam if seam_b is None else seam_b
         if self.band_sync:
+            assert seam_b == seam, "views out of step at START are not modeled"
             if seam != 0:
                 return
             self.band_sync = False
-        self.pending_bands.append((seam, frame))
+        self.pending_bands.append((seam, frame, seam_b))
         self.advance()
 
     # Progress
@@ -438,25 +453,16 @@ class Stitcher:
         self.prior_valid[seam] = True
         self.outlier_count[seam] = sum(result.outliers)
         self.solves.append(SolveRecord(seam, len(matches), dropped, result))
-        self.state[seam] = IDLE if self.skip_pending[seam] else READY
-        self.skip_pending[seam] = False
+        self.state[seam] = READY
 
     def try_band(self):
-        seam, frame = self.pending_bands[0]
-        if not self.band_arrived:
-            self.band_arrived = True
-            expected = self.band_seam
-            if seam != expected:
-                self.band_skipped += 1
-                if self.state[expected] == READY:
-                    self.state[expected] = IDLE
-                elif self.state[expected] in (INTAKE, SOLVING):
-                    self.skip_pending[expected] = True
-                self.band_seam = seam
+        seam, frame, seam_b = self.pending_bands[0]
+        if seam != self.band_seam or seam_b != self.band_seam:
+            self.halt()
+            return False
         if self.state[seam] != READY:
             return False
         self.pending_bands.popleft()
-        self.band_arrived = False
         self.state[seam] = WARPING
         self.bands.append(warp_band(self.solution[seam], frame, seam))
         self.state[seam] = IDLE

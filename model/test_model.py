@@ -263,11 +263,54 @@ def check_sequencing():
         stitcher.band(0, 0)
         assert len(stitcher.solves) == 3 and [w[:2] for w in warped] == [(0, 0)]
 
-        # seam 0 band again: seam 1 band skipped, seam 1 back to IDLE
+        # seam 0 band again while seam 1 is expected: the block halts
+        stitcher.match_beat(one, False, 1)
         stitcher.band(0, 1)
-        assert stitcher.band_skipped == 1 and stitcher.state[1] == model.IDLE
-        assert [w[:2] for w in warped] == [(0, 0), (0, 1)]
-        assert np.array_equal(warped[1][2], stitcher.solves[2].result.solution)
+        assert stitcher.band_skipped == 1 and not stitcher.running
+        assert stitcher.state == [model.IDLE, model.IDLE]
+        assert (stitcher.match_seam, stitcher.band_seam) == (0, 0)
+        assert not stitcher.pending_beats and not stitcher.pending_bands
+        assert [w[:2] for w in warped] == [(0, 0)] and len(stitcher.solves) == 3
+
+        # halted: the rest of the seam 1 list and a seam 0 band are discarded
+        stitcher.match_beat(one, True, 1)
+        stitcher.band(0, 1)
+        assert len(stitcher.solves) == 3 and len(warped) == 1
+
+        # after START a seam 1 band is discarded, and the next list is seam
+        # 0's, solved from the solution stored before the halt
+        stitcher.start()
+        stitcher.band(1, 2)
+        stitcher.match_beat(one, True, 0)
+        assert stitcher.solves[3].seam == 0
+        assert np.array_equal(stitcher.solves[3].result.prior, stitcher.solves[2].result.solution)
+        stitcher.band(0, 2)
+        assert [w[:2] for w in warped] == [(0, 0), (0, 2)]
+        assert np.array_equal(warped[1][2], stitcher.solves[3].result.solution)
+
+        # a seam 1 band when seam 0 is expected halts with both seams READY
+        stitcher.match_beat(one, True, 1)
+        stitcher.band(1, 2)
+        stitcher.match_beat(one, True, 0)
+        stitcher.match_beat(one, True, 1)
+        assert stitcher.state == [model.READY, model.READY] and stitcher.band_seam == 0
+        stitcher.band(1, 3)
+        assert stitcher.band_skipped == 2 and not stitcher.running
+        assert stitcher.state == [model.IDLE, model.IDLE]
+        stitcher.band(0, 3)
+        assert [w[:2] for w in warped] == [(0, 0), (0, 2), (1, 2)]
+        stitcher.start()
+        stitcher.match_beat(one, True, 0)
+        assert np.array_equal(stitcher.solves[-1].result.prior, stitcher.solves[-3].result.solution)
+
+        # view B alone shows seam 0 where seam 1 is expected: the block halts
+        stitcher.band(0, 4)
+        stitcher.match_beat(one, True, 1)
+        assert stitcher.state[1] == model.READY and stitcher.band_seam == 1
+        stitcher.band(1, 4, seam_b=0)
+        assert stitcher.band_skipped == 3 and not stitcher.running
+        assert stitcher.state == [model.IDLE, model.IDLE] and stitcher.band_seam == 0
+        assert [w[:2] for w in warped] == [(0, 0), (0, 2), (1, 2), (0, 4)]
 
         # core reset clears the prior-valid flags
         stitcher.core_reset()

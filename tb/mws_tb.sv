@@ -417,17 +417,19 @@ module mws_tb;
   // Pixel inputs
   // ===========================================================================
 
-  int pixel_rate          = RATE_FULL;
-  bit pixel_strict        = 1'b0;
-  bit pixel_stop [2]      = '{1'b0, 1'b0};
-  bit pixel_busy [2]      = '{1'b0, 1'b0};
-  int pixel_accepted [2]  = '{0, 0};
-  int pixel_stall_run [2] = '{0, 0};
-  int pixel_strict_errors = 0;
-  int pixel_pause_view    = -1;
-  int pixel_pause_seam    = 0;
-  int pixel_pause_row     = 0;
-  int pixel_pause_cycles  = 0;
+  int pixel_rate            = RATE_FULL;
+  bit pixel_strict          = 1'b0;
+  bit pixel_stop [2]        = '{1'b0, 1'b0};
+  bit pixel_busy [2]        = '{1'b0, 1'b0};
+  int pixel_accepted [2]    = '{0, 0};
+  bit pixel_band_first [2]  = '{1'b0, 1'b0};
+  int band_accept_cycle [2] = '{0, 0};
+  int pixel_stall_run [2]   = '{0, 0};
+  int pixel_strict_errors   = 0;
+  int pixel_pause_view      = -1;
+  int pixel_pause_seam      = 0;
+  int pixel_pause_row       = 0;
+  int pixel_pause_cycles    = 0;
 
   initial begin
     for (int v = 0; v < 2; v++) begin
@@ -462,6 +464,9 @@ module mws_tb;
       accepted = (pix_ready[view] === 1'b1);
       if (accepted) begin
         pixel_stall_run[view] = 0;
+        if (pixel_band_first[view])
+          band_accept_cycle[view] = cycle + 1;
+        pixel_band_first[view] = 1'b0;
       end else begin
         pixel_stall_run[view]++;
         if (pixel_strict) begin
@@ -487,10 +492,6 @@ module mws_tb;
   task automatic insert_pixel_errors(input int view, input int row, input int beat,
                                      inout logic [127:0] data, inout logic last,
                                      inout logic [1:0] user);
-    if (view == 0 && row == 0 && beat == 0)
-      user[0] = 1'b0;
-    if (view == 1 && row == 0 && beat == 0)
-      user[1] = ~user[1];
     if (view == 0 && row == FAULT_SPACING && beat == BEATS_PER_ROW - 1)
       last = 1'b0;
     if (view == 1 && row == 2 * FAULT_SPACING && beat == 5)
@@ -500,6 +501,9 @@ module mws_tb;
     if (view == 1 && row == 4 * FAULT_SPACING && beat == 20)
       data[127:120] = 8'hA5;
   endtask
+
+  // tuser[0] low on the first beat of the next band of a view
+  bit pixel_first_fault [2] = '{1'b0, 1'b0};
 
   // Sends rows 0 to rows - 1 of a band and leaves the last beat's valid high,
   // so that a following band starts in the next cycle.
@@ -522,19 +526,24 @@ module mws_tb;
         user = {seam[0], (row == 0 && beat == 0)};
         if (faults)
           insert_pixel_errors(view, row, beat, data, last, user);
+        if (row == 0 && beat == 0 && pixel_first_fault[view]) begin
+          user[0] = 1'b0;
+          pixel_first_fault[view] = 1'b0;
+        end
+        pixel_band_first[view] = (row == 0 && beat == 0);
         offer_pixel_beat(view, data, last, user);
       end
     end
   endtask
 
-  bit second_band_faults = 1'b0;
+  bit first_band_faults = 1'b0;
 
   task automatic drive_bands(input int view, input int frame0, input int seam0, input int rows0,
                              input int frame1, input int seam1, input int rows1);
     pixel_busy[view] = 1'b1;
-    drive_band(view, frame0, seam0, rows0, 1'b0);
+    drive_band(view, frame0, seam0, rows0, first_band_faults);
     if (rows1 > 0)
-      drive_band(view, frame1, seam1, rows1, second_band_faults);
+      drive_band(view, frame1, seam1, rows1, 1'b0);
     pix_valid[view]  = 1'b0;
     pixel_busy[view] = 1'b0;
   endtask
@@ -636,6 +645,10 @@ module mws_tb;
   int          band_last_cycle [MAX_BANDS];
   bit          output_idle_check = 1'b0;
 
+  // m_pix_tready stays low from this row on, where a run checks only the
+  // first rows of its last band
+  int          output_stop_row   = 1 << 30;
+
   // Outputs are judged only once the first core reset has acted, because
   // the block's state before that is unknown
   bit          output_armed      = 1'b0;
@@ -716,6 +729,8 @@ module mws_tb;
         end
         default: m_pix_tready = 1'b0;
       endcase
+      if (out_row >= output_stop_row)
+        m_pix_tready = 1'b0;
 
       if (output_armed && m_pix_tvalid === 1'b1 && m_pix_tready) begin
         take_output_beat();
@@ -988,7 +1003,8 @@ module mws_tb;
                  case_counts[2 * solve_index + 1][31:0]);
   endtask
 
-  // A stop without progress reads the state registers and ends the run
+  // A stop without progress reads the state registers and ends the run. Its
+  // line is printed even past the error limit, since it explains the end.
   task automatic report_hang(input string what);
     logic [31:0] status;
     logic [31:0] events;
@@ -996,8 +1012,9 @@ module mws_tb;
     axil_read(REG_STATUS, status);
     axil_read(REG_IRQ_STATUS, events);
     axil_read(REG_DROP_COUNT, drops);
-    fail($sformatf("%s: no progress, output row %0d beat %0d, beats taken %0d %0d, STATUS 0x%08h, IRQ_STATUS 0x%08h, DROP_COUNT %0d",
-                   what, out_row, out_beat, pixel_accepted[0], pixel_accepted[1], status, events, drops));
+    errors++;
+    $display("ERROR cycle %0d: %s: no progress, output row %0d beat %0d, beats taken %0d %0d, STATUS 0x%08h, IRQ_STATUS 0x%08h, DROP_COUNT %0d",
+             cycle, what, out_row, out_beat, pixel_accepted[0], pixel_accepted[1], status, events, drops);
     finish_bench();
   endtask
 
@@ -1183,6 +1200,177 @@ module mws_tb;
   endtask
 
   // ===========================================================================
+  // Halts on a band of the other seam and lists held behind a band
+  // ===========================================================================
+
+  localparam logic [31:0] STATUS_MATCH_SEAM = 32'h0000_0100;
+  localparam logic [31:0] STATUS_BAND_SEAM  = 32'h0000_0200;
+  localparam logic [31:0] STATUS_PRIOR_BOTH = STATUS_PRIOR_SEAM0 | STATUS_PRIOR_SEAM1;
+  localparam logic [31:0] STATUS_READY_BOTH = STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1
+                                              | STATUS_PRIOR_BOTH;
+  localparam logic [31:0] STATUS_HALTED     = STATUS_PRIOR_BOTH;
+
+  // Rows sent of a band that the block discards, more than the ring holds,
+  // rows sent of a band that halts the block, and rows checked of the last band
+  localparam int CUT_ROWS     = 16;
+  localparam int HALT_ROWS    = 4;
+  localparam int ROWS_CHECKED = 64;
+
+  // A list offered while its seam's band is READY or WARPING waits on tready
+  // until output row match_hold_rows
+  bit match_hold_watch = 1'b0;
+  int match_hold_rows  = 0;
+
+  always @(negedge core_clk)
+    if (match_hold_watch) begin
+      if (out_row >= match_hold_rows)
+        match_hold_watch <= 1'b0;
+      else if (s_match_tready !== 1'b0)
+        fail($sformatf("s_match_tready high at output row %0d, before the band of its seam has been warped",
+                       out_row));
+    end
+
+  // No output beat leaves from the band that halts the block until START,
+  // and every input takes a beat in each cycle once the halt has been seen
+  bit output_quiet = 1'b0;
+  bit inputs_open  = 1'b0;
+  int halt_errors  = 0;
+
+  task automatic fail_halted(input string message);
+    halt_errors++;
+    if (halt_errors <= 8)
+      fail(message);
+    else
+      errors++;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (output_quiet && m_pix_tvalid !== 1'b0)
+      fail_halted("m_pix_tvalid high while halted");
+    if (inputs_open && {s_pix_a_tready, s_pix_b_tready, s_match_tready} !== 3'b111)
+      fail_halted($sformatf("tready of view A, view B and matches %b %b %b while halted", s_pix_a_tready,
+                            s_pix_b_tready, s_match_tready));
+  end
+
+  task automatic wait_bands_sent(input string what, input int limit);
+    for (int waited = 0; pixel_busy[0] || pixel_busy[1]; waited++) begin
+      if (waited == limit)
+        report_hang(what);
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_list_taken(input int limit, input string what);
+    for (int waited = 0; match_busy; waited++) begin
+      if (waited == limit)
+        report_hang(what);
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic send_list_within(input int seam, input int limit, input string what);
+    match_busy = 1'b1;
+    fork
+      send_list(seam);
+    join_none
+    wait_list_taken(limit, what);
+  endtask
+
+  // The list is offered at once while band band_index (of its seam) is
+  // warped, and runs in the background
+  task automatic offer_held_list(input int seam, input int band_index);
+    match_hold_rows  = (band_index + 1) * ROWS_PER_BAND;
+    match_hold_watch = 1'b1;
+    match_busy       = 1'b1;
+    fork
+      send_list(seam);
+    join_none
+  endtask
+
+  // The held list must have its first beat taken within 64 cycles after the
+  // last output beat of the band
+  task automatic check_held_list(input int seam, input int band_index);
+    int hold_cycles;
+    wait_rows(match_hold_rows);
+    wait_list_taken(1000, $sformatf("seam %0d list held behind band %0d", seam, band_index));
+    hold_cycles = list_start_cycle[seam] - band_last_cycle[band_index];
+    $display("seam %0d list taken %0d cycles after the last output beat of band %0d", seam,
+             hold_cycles, band_index);
+    if (hold_cycles <= 0 || hold_cycles > 64)
+      fail($sformatf("seam %0d list taken %0d cycles after band %0d ended", seam, hold_cycles,
+                     band_index));
+  endtask
+
+  // Reads IRQ_STATUS until BAND_SKIPPED is set, then the halted state. No
+  // other event may stand beside it, except those in allowed.
+  task automatic wait_halt(input string band, input logic [31:0] status, input logic [31:0] allowed);
+    logic [31:0] events;
+    int          first;
+    first  = cycle;
+    events = '0;
+    while (events[4] !== 1'b1) begin
+      if (cycle > first + CUT_ROWS * BEATS_PER_ROW)
+        report_hang($sformatf("waiting for BAND_SKIPPED at %s", band));
+      axil_read(REG_IRQ_STATUS, events);
+    end
+    $display("BAND_SKIPPED read %0d cycles after %s started", cycle - first, band);
+    if ((events & ~allowed) != IRQ_BAND_SKIPPED)
+      fail($sformatf("IRQ_STATUS 0x%08h at the halt on %s", events, band));
+    wait_cycles(16);
+    expect_register($sformatf("STATUS after the halt on %s", band), REG_STATUS, status);
+  endtask
+
+  task automatic restart_after_halt(input string band, input logic [31:0] events);
+    expect_register($sformatf("IRQ_STATUS before START, after the halt on %s", band), REG_IRQ_STATUS,
+                    IRQ_BAND_SKIPPED | events);
+    if (irq !== 1'b0)
+      fail("irq high while halted, with only SOLVE_DONE enabled");
+    expect_register($sformatf("STATUS before START, after the halt on %s", band), REG_STATUS,
+                    STATUS_HALTED);
+    inputs_open  = 1'b0;
+    output_quiet = 1'b0;
+    start_block();
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_SKIPPED | events);
+    expect_register("IRQ_STATUS after clearing the halt's events", REG_IRQ_STATUS, 32'h0);
+  endtask
+
+  // START is written while a solve from before the halt runs. Reads of
+  // STATUS must show RUNNING low while SOLVER_BUSY is high, and RUNNING high
+  // within 64 cycles of the first read with SOLVER_BUSY low.
+  task automatic start_during_solve();
+    logic [31:0] status;
+    int          reads;
+    int          busy_reads;
+    int          idle_cycle;
+    axil_write(REG_CTRL, 32'h1);
+    reads      = 0;
+    busy_reads = 0;
+    idle_cycle = -1;
+    status     = '0;
+    while (status[0] !== 1'b1) begin
+      if (reads == 8000)
+        report_hang("waiting for RUNNING after START during a solve");
+      axil_read(REG_STATUS, status);
+      reads++;
+      if (status[1] === 1'b1) begin
+        busy_reads++;
+        if (status[0] === 1'b1)
+          fail($sformatf("STATUS 0x%08h: RUNNING set while the solve from before the halt runs", status));
+      end else if (idle_cycle < 0) begin
+        idle_cycle = cycle;
+      end
+      if (idle_cycle >= 0 && status[0] !== 1'b1 && cycle > idle_cycle + 64) begin
+        fail($sformatf("RUNNING still low %0d cycles after SOLVER_BUSY fell", cycle - idle_cycle));
+        break;
+      end
+    end
+    $display("START during a solve: %0d of %0d STATUS reads with SOLVER_BUSY, RUNNING read at cycle %0d",
+             busy_reads, reads, cycle);
+    if (busy_reads == 0)
+      fail("the solve from before the halt had ended when START was written");
+  endtask
+
+  // ===========================================================================
   // Runs
   // ===========================================================================
 
@@ -1191,12 +1379,18 @@ module mws_tb;
   localparam int STALL_SETTLE    = 64;
   localparam int STALL_CYCLES    = 256;
 
+  // Rows of a frame 0 band still to come when the next frame's list of its
+  // seam is offered
+  localparam int HOLD_ROWS = 32;
+
   task automatic run_workload();
     int          solve_cycles [2];
+    int          later_cycles;
     logic [31:0] status;
     load_case("workload");
     band_seam[0] = 0;
     band_seam[1] = 1;
+    band_seam[2] = 0;
     power_up();
     write_case_registers();
     axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
@@ -1208,9 +1402,7 @@ module mws_tb;
     send_list(1);
     wait_solve(0, 0, solve_cycles[0]);
     wait_solve(1, 1, solve_cycles[1]);
-    expect_register("STATUS with both seams ready", REG_STATUS,
-                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
-                    | STATUS_PRIOR_SEAM1);
+    expect_register("STATUS with both seams ready", REG_STATUS, STATUS_READY_BOTH);
 
     // Both bands at one beat a cycle
     $display("FIGURE load_start_ns %0d", longint'($realtime));
@@ -1222,8 +1414,19 @@ module mws_tb;
     if ((status & (STATUS_BAND_ACTIVE | STATUS_READY_SEAM0 | STATUS_READY_SEAM1))
         != (STATUS_BAND_ACTIVE | STATUS_READY_SEAM1))
       fail($sformatf("STATUS 0x%08h during band 0", status));
+
+    // The frame 1 seam 0 list is offered late in band 0 and waits for its
+    // end. Its solve then runs during band 1.
+    wait_rows(ROWS_PER_BAND - HOLD_ROWS);
+    offer_held_list(0, 0);
     wait_rows(ROWS_PER_BAND);
     $display("FIGURE load_end_ns %0d", longint'($realtime));
+    check_held_list(0, 0);
+    wait_solve(0, 2, later_cycles);
+
+    // Likewise the seam 1 list waits for the end of band 1
+    wait_rows(2 * ROWS_PER_BAND - HOLD_ROWS);
+    offer_held_list(1, 1);
 
     // Output stall near the end of band 1, after both views have sent the
     // whole band. The line buffers then hold every remaining row and have no
@@ -1241,17 +1444,48 @@ module mws_tb;
     wait_cycles(STALL_CYCLES);
     mws_sram_checker_pkg::line_buffers_off = 1'b0;
     output_rate = RATE_FULL;
-    wait_rows(2 * ROWS_PER_BAND);
+    check_held_list(1, 1);
 
     if (pixel_accepted[0] != 2 * BAND_BEATS || pixel_accepted[1] != 2 * BAND_BEATS)
       fail($sformatf("pixel beats accepted %0d and %0d", pixel_accepted[0], pixel_accepted[1]));
-    wait_cycles(32);
     expect_register("STATUS after both bands", REG_STATUS,
-                    STATUS_RUNNING | STATUS_PRIOR_SEAM0 | STATUS_PRIOR_SEAM1);
+                    STATUS_RUNNING | STATUS_SOLVER_BUSY | STATUS_READY_SEAM0 | STATUS_PRIOR_BOTH);
     expect_register("IRQ_STATUS after both bands", REG_IRQ_STATUS, IRQ_BAND_DONE);
 
     print_figure("band_cycles", band_last_cycle[0] - band_first_cycle[0] + 1);
     print_figure("solve_cycles", solve_cycles[0] > solve_cycles[1] ? solve_cycles[0] : solve_cycles[1]);
+
+    // Frame 1 sends its bands in swapped order while the seam 1 solve runs.
+    // The seam 1 band halts the block, and the seam 0 band after it is
+    // discarded. START then waits for the end of that solve.
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_DONE);
+    output_quiet = 1'b1;
+    start_bands(1, 1, HALT_ROWS, 0, 0, 0);
+    wait_halt("band 1 of frame 1", STATUS_HALTED | STATUS_SOLVER_BUSY, 32'h0);
+    inputs_open = 1'b1;
+    wait_bands_sent("band 1 of frame 1 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
+    start_bands(1, 0, CUT_ROWS, 0, 0, 0);
+    wait_bands_sent("band 0 of frame 1 while halted", 2 * CUT_ROWS * BEATS_PER_ROW);
+    expect_register("IRQ_STATUS while halted", REG_IRQ_STATUS, IRQ_BAND_SKIPPED);
+    if (irq !== 1'b0)
+      fail("irq high while halted, with only SOLVE_DONE enabled");
+    start_during_solve();
+    inputs_open  = 1'b0;
+    output_quiet = 1'b0;
+    wait_solve(1, 3, later_cycles);
+    expect_register("IRQ_STATUS after the restart", REG_IRQ_STATUS, IRQ_BAND_SKIPPED);
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_SKIPPED);
+    expect_register("IRQ_STATUS after clearing BAND_SKIPPED", REG_IRQ_STATUS, 32'h0);
+
+    // Frame 2 is solved from the frame 1 solutions, and its seam 0 band is
+    // checked in part
+    send_list_within(0, 1000, "frame 2 seam 0 list after START");
+    send_list(1);
+    output_stop_row = 2 * ROWS_PER_BAND + ROWS_CHECKED;
+    start_bands(2, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_solve(0, 4, later_cycles);
+    wait_solve(1, 5, later_cycles);
+    wait_rows(2 * ROWS_PER_BAND + ROWS_CHECKED);
   endtask
 
   task automatic run_half();
@@ -1561,12 +1795,100 @@ module mws_tb;
   // Range ends, drops and an empty seam
   // ===========================================================================
 
+  // Column 100, row 3900, confidence 255
+  localparam logic [63:0] OUTSIDE_MATCH = {11'd0, 8'd255, 12'd0, 12'd0, 12'd3900, 9'd100};
+
+  // Writes 0 to DROP_COUNT with all three channels idle, and offers a read
+  // of it in the same cfg_clk cycle or in the cycle after the write is taken
+  task automatic clear_drop_count(input int read_delay, output logic [31:0] data);
+    axil_lock();
+    cfg_step();
+    if ({s_axil_awready, s_axil_wready, s_axil_arready} !== 3'b111)
+      fail("AXI4-Lite readies not all high ahead of the DROP_COUNT write");
+    if (read_delay == 0) begin
+      fork
+        axil_write_raw(REG_DROP_COUNT, 32'h0, 4'hF);
+        axil_read_raw(REG_DROP_COUNT, data);
+      join
+    end else begin
+      fork
+        axil_address_write(REG_DROP_COUNT);
+        axil_data_write(32'h0, 4'hF);
+      join
+      fork
+        axil_write_response();
+        axil_read_raw(REG_DROP_COUNT, data);
+      join
+    end
+    axil_unlock();
+  endtask
+
+  // Offsets in core_clk cycles of a dropped match from the edge that takes a
+  // clearing write of DROP_COUNT
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST  = 12;
+
+  // The count left by a drop near the clear must be 0 before some offset and
+  // 1 from there on. A drop ahead of each trial makes a lost clear show as 2.
+  task automatic drop_clear_sweep();
+    logic [31:0] count;
+    int          base;
+    int          offset;
+    int          counted_from;
+    int          cleared;
+    counted_from = SWEEP_LAST + 1;
+    cleared      = 0;
+    for (int target = SWEEP_FIRST; target <= SWEEP_LAST; target++) begin
+      offer_match_beat(OUTSIDE_MATCH, 1'b0, 1'b1);
+      s_match_tvalid = 1'b0;
+      wait_cycles(16);
+
+      axil_lock();
+      cfg_step();
+      base = cycle;
+      fork
+        begin
+          wait_cycles(8);
+          if ({s_axil_awready, s_axil_wready} !== 2'b11)
+            fail("AXI4-Lite write readies low in the DROP_COUNT sweep");
+          fork
+            axil_address_write(REG_DROP_COUNT);
+            axil_data_write(32'h0, 4'hF);
+          join
+          axil_write_response();
+        end
+        begin
+          while (cycle < base + 9 + target)
+            @(negedge core_clk);
+          offer_match_beat(OUTSIDE_MATCH, 1'b0, 1'b1);
+          s_match_tvalid = 1'b0;
+        end
+      join
+      axil_unlock();
+
+      wait_cycles(32);
+      axil_read(REG_DROP_COUNT, count);
+      offset = match_accept_cycle - (base + 10);
+      $display("drop at offset %0d from the clearing write: DROP_COUNT %0d", offset, count);
+      if (count > 1)
+        fail($sformatf("DROP_COUNT %0d after a clearing write with a drop at offset %0d", count, offset));
+      else if (count == 1 && offset < counted_from)
+        counted_from = offset;
+      else if (count == 0 && offset > counted_from)
+        fail($sformatf("a drop at offset %0d was cleared, one at offset %0d was counted", offset,
+                       counted_from));
+      if (count == 0)
+        cleared++;
+    end
+    if (cleared == 0 || counted_from > SWEEP_LAST)
+      fail($sformatf("the DROP_COUNT sweep does not cross the clear: %0d drops cleared", cleared));
+  endtask
+
   task automatic run_edges();
     int          solve_cycles;
     logic [31:0] data;
     load_case("edges");
     band_seam[0] = 0;
-    band_seam[1] = 1;
     power_up();
     write_case_registers();
     axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
@@ -1579,8 +1901,20 @@ module mws_tb;
     expect_register("DROP_COUNT", REG_DROP_COUNT, list_dropped);
     expect_register("IRQ_STATUS after drops", REG_IRQ_STATUS, IRQ_MATCH_DROPPED);
     axil_write(REG_IRQ_STATUS, IRQ_MATCH_DROPPED);
-    axil_write(REG_DROP_COUNT, 32'h0);
+    clear_drop_count(0, data);
+    expect_equal("DROP_COUNT read in the cycle of its clearing write", data, 32'h0);
     expect_register("DROP_COUNT after a write", REG_DROP_COUNT, 32'h0);
+
+    // The seam 1 list opens with matches below the band, which are dropped
+    for (int i = 0; i < 4; i++)
+      offer_match_beat(OUTSIDE_MATCH, 1'b0, 1'b1);
+    s_match_tvalid = 1'b0;
+    wait_cycles(16);
+    expect_register("DROP_COUNT after four drops", REG_DROP_COUNT, 32'd4);
+    clear_drop_count(1, data);
+    expect_equal("DROP_COUNT read one cycle after its clearing write", data, 32'h0);
+    drop_clear_sweep();
+    axil_write(REG_IRQ_STATUS, IRQ_MATCH_DROPPED);
 
     // An empty seam is one beat of confidence zero, sent here with reserved
     // bits set and the wrong seam in tuser
@@ -1600,115 +1934,202 @@ module mws_tb;
     pixel_pause_row    = 10;
     pixel_pause_cycles = 16;
 
-    // Band 1 carries pixel protocol errors
-    second_band_faults = 1'b1;
-    start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
-    wait (pixel_accepted[0] >= BAND_BEATS - BEATS_PER_ROW);
-    expect_register("IRQ_STATUS in band 0", REG_IRQ_STATUS, 32'h0);
-
-    // The first-beat errors may also show when band 1 starts at the warp
-    wait_rows(ROWS_PER_BAND + 1);
-    wait_cycles(32);
-    expect_register("IRQ_STATUS at the start of band 1", REG_IRQ_STATUS,
-                    IRQ_BAND_DONE | IRQ_PROTOCOL_ERROR);
-    axil_write(REG_IRQ_STATUS, IRQ_BAND_DONE | IRQ_PROTOCOL_ERROR);
-    expect_register("IRQ_STATUS after clearing", REG_IRQ_STATUS, 32'h0);
-
+    // Band 0 carries pixel protocol errors from row 64 on
+    first_band_faults = 1'b1;
+    start_bands(0, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait (pixel_accepted[0] >= (FAULT_SPACING - 4) * BEATS_PER_ROW
+          && pixel_accepted[1] >= (FAULT_SPACING - 4) * BEATS_PER_ROW);
+    expect_register("IRQ_STATUS in band 0 ahead of its errors", REG_IRQ_STATUS, 32'h0);
     for (int fault = 1; fault <= 4; fault++) begin
-      wait (pixel_accepted[0] >= BAND_BEATS + (fault * FAULT_SPACING + 1) * BEATS_PER_ROW
-            && pixel_accepted[1] >= BAND_BEATS + (fault * FAULT_SPACING + 1) * BEATS_PER_ROW);
+      wait (pixel_accepted[0] >= (fault * FAULT_SPACING + 1) * BEATS_PER_ROW
+            && pixel_accepted[1] >= (fault * FAULT_SPACING + 1) * BEATS_PER_ROW);
       axil_read(REG_IRQ_STATUS, data);
-      if ((data & IRQ_PROTOCOL_ERROR) == 0)
-        fail($sformatf("no PROTOCOL_ERROR for the error in band 1 row %0d", fault * FAULT_SPACING));
+      if (data != IRQ_PROTOCOL_ERROR)
+        fail($sformatf("IRQ_STATUS 0x%08h after the error in band 0 row %0d", data, fault * FAULT_SPACING));
       axil_write(REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
       axil_read(REG_IRQ_STATUS, data);
       if ((data & IRQ_PROTOCOL_ERROR) != 0)
-        fail($sformatf("PROTOCOL_ERROR set again after band 1 row %0d", fault * FAULT_SPACING));
+        fail($sformatf("PROTOCOL_ERROR set again after band 0 row %0d", fault * FAULT_SPACING));
     end
-    wait_rows(ROWS_PER_BAND + 4 * FAULT_SPACING);
+    first_band_faults = 1'b0;
+    wait_rows(ROWS_PER_BAND);
+    wait_bands_sent("band 0", 1000);
+    pixel_pause_view = -1;
+    wait_cycles(32);
+    expect_register("IRQ_STATUS after band 0", REG_IRQ_STATUS, IRQ_BAND_DONE);
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_DONE);
+    expect_register("STATUS after band 0", REG_STATUS,
+                    STATUS_RUNNING | STATUS_READY_SEAM1 | STATUS_PRIOR_BOTH | STATUS_BAND_SEAM);
+
+    // View B loses its seam 1 band. View A sends its seam 1 band first, with
+    // tuser[0] low on the first beat, which is a protocol error but still
+    // starts the band by the count. The band must wait for view B.
+    output_quiet         = 1'b1;
+    pixel_first_fault[0] = 1'b1;
+    fork
+      drive_bands(0, 0, 1, HALT_ROWS, 0, 0, 0);
+    join_none
+    wait (pixel_accepted[0] >= BAND_BEATS + BEATS_PER_ROW);
+    wait_cycles(16);
+    expect_register("IRQ_STATUS with view A alone in band 1", REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
+    axil_write(REG_IRQ_STATUS, IRQ_PROTOCOL_ERROR);
+    expect_register("STATUS with view A alone in band 1", REG_STATUS,
+                    STATUS_RUNNING | STATUS_READY_SEAM1 | STATUS_PRIOR_BOTH | STATUS_BAND_SEAM);
+
+    // View B sends the seam 0 band of the next frame, which halts the block
+    fork
+      drive_bands(1, 1, 0, HALT_ROWS, 0, 0, 0);
+    join_none
+    wait_halt("view B band 0 of frame 1", STATUS_HALTED, 32'h0);
+    inputs_open = 1'b1;
+    wait_bands_sent("bands of view A and view B while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
+    restart_after_halt("view B band 0 of frame 1", 32'h0);
+    expect_register("STATUS after START", REG_STATUS, STATUS_RUNNING | STATUS_PRIOR_BOTH);
   endtask
 
   // ===========================================================================
-  // Skipped band and a band ahead of its solve
+  // Lost band, lists after the halt, band ahead of its solve
   // ===========================================================================
 
-  // The next seam 0 list waits on tready until the seam 0 band has been warped
-  bit match_hold_watch = 1'b0;
+  // Offset in cycles of the first beat of the frame 1 seam 0 list from the
+  // handshake of the first beat of the band that halts the block, the last
+  // offset at which a beat is still taken into its list, and the leading
+  // beats of that list that lie below the band
+  localparam int WINDOW_START = 2;
+  localparam int WINDOW_LAST  = 3;
+  localparam int WINDOW_BEATS = 16;
 
-  always @(negedge core_clk)
-    if (match_hold_watch) begin
-      if (out_row >= ROWS_PER_BAND)
-        match_hold_watch <= 1'b0;
-      else if (s_match_tready !== 1'b0)
-        fail($sformatf("s_match_tready high at output row %0d, before the seam 0 band has been warped",
-                       out_row));
-    end
+  int window_counted = 0;
+
+  // Sends the next list back to back from the cycle after the call and
+  // counts the beats below the band that are taken up to WINDOW_LAST
+  // cycles after reference
+  task automatic send_window_list(input int reference);
+    logic [67:0] entry;
+    int          offset;
+    int          sent;
+    match_busy     = 1'b1;
+    window_counted = 0;
+    sent           = 0;
+    do begin
+      entry = match_entries[match_next];
+      match_next++;
+      offer_match_beat(entry[63:0], entry[65], entry[64]);
+      offset = match_accept_cycle - reference;
+      if (sent < WINDOW_BEATS && entry[20:9] < 12'd3840)
+        fail("the frame 1 seam 0 list does not open with matches below the band");
+      if (sent < WINDOW_LAST - WINDOW_START + 1 && offset != WINDOW_START + sent)
+        fail($sformatf("beat %0d of the frame 1 seam 0 list taken at offset %0d, expected %0d", sent,
+                       offset, WINDOW_START + sent));
+      if (offset <= WINDOW_LAST && entry[20:9] >= 12'd3840)
+        window_counted++;
+      if (sent < 6)
+        $display("frame 1 seam 0 list: beat %0d taken at offset %0d from the band", sent, offset);
+      sent++;
+    end while (!entry[65]);
+    s_match_tvalid = 1'b0;
+    match_busy     = 1'b0;
+  endtask
+
+  task automatic send_discarded_list();
+    logic [67:0] entry;
+    match_busy = 1'b1;
+    do begin
+      entry = match_entries[match_next];
+      match_next++;
+      offer_match_beat(entry[63:0], entry[65], entry[64]);
+    end while (!entry[65]);
+    s_match_tvalid = 1'b0;
+    match_busy     = 1'b0;
+  endtask
 
   task automatic run_sequence();
     int          solve_cycles;
     int          early_beats;
-    int          hold_cycles;
-    logic [31:0] data;
+    int          accepted;
+    int          reference;
+    logic [31:0] counts;
     load_case("sequence");
     band_seam[0] = 0;
-    band_seam[1] = 0;
-    band_seam[2] = 1;
+    band_seam[1] = 1;
+    band_seam[2] = 0;
     power_up();
     write_case_registers();
     axil_write(REG_IRQ_ENABLE, IRQ_SOLVE_DONE);
     start_block();
 
-    // Both seams solved before the seam 0 band. A START between the lists
-    // must not send the seam 1 list back to seam 0.
+    // Frame 0: both seams solved before the seam 0 band. A START between the
+    // lists must not send the seam 1 list back to seam 0.
     send_list(0);
     axil_write(REG_CTRL, 32'h1);
     send_list(1);
     wait_solve(0, 0, solve_cycles);
     wait_solve(1, 1, solve_cycles);
-    expect_register("STATUS with both seams ready", REG_STATUS,
-                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
-                    | STATUS_PRIOR_SEAM1);
+    expect_register("STATUS with both seams ready", REG_STATUS, STATUS_READY_BOTH);
     axil_write(REG_CTRL, 32'h1);
-    expect_register("STATUS after START while running", REG_STATUS,
-                    STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1 | STATUS_PRIOR_SEAM0
-                    | STATUS_PRIOR_SEAM1);
+    expect_register("STATUS after START while running", REG_STATUS, STATUS_READY_BOTH);
+    start_bands(0, 0, ROWS_PER_BAND, 0, 1, ROWS_PER_BAND);
+    wait_rows(2 * ROWS_PER_BAND);
+    wait_bands_sent("frame 0 bands", 1000);
+    wait_cycles(32);
+    expect_register("STATUS after frame 0", REG_STATUS, STATUS_RUNNING | STATUS_PRIOR_BOTH);
+    expect_register("IRQ_STATUS after frame 0", REG_IRQ_STATUS, IRQ_BAND_DONE);
+    axil_write(REG_IRQ_STATUS, IRQ_BAND_DONE);
+    expect_register("DROP_COUNT after frame 0", REG_DROP_COUNT, 32'h0);
 
-    // Band 1 of frame 0 is left out. Band 0 of frame 1 follows band 0 of
-    // frame 0 at once, and its list is offered while band 0 is warped.
-    match_hold_watch = 1'b1;
-    start_bands(0, 0, ROWS_PER_BAND, 1, 0, ROWS_PER_BAND);
-    fork
-      send_list(0);
-    join_none
-
-    // Rows 0 to 6 of the waiting band fit in the ring behind the last rows
-    // of band 0, plus the write queue
-    wait_rows(ROWS_PER_BAND);
-    while (match_busy)
+    // Frame 1 loses its seam 0 band, and its seam 1 band arrives ahead of
+    // the frame 1 lists, with the warp idle. The seam 0 list starts two
+    // cycles after the handshake of the band's first beat, so that exactly
+    // its first two beats are taken into the list, which the halt abandons.
+    output_quiet = 1'b1;
+    start_bands(1, 1, CUT_ROWS, 0, 0, 0);
+    reference = band_accept_cycle[0];
+    if (band_accept_cycle[1] != reference || reference != cycle)
+      fail($sformatf("first beats of band 1 of frame 1 taken at cycles %0d and %0d, expected %0d",
+                     band_accept_cycle[0], band_accept_cycle[1], cycle));
+    if (reference <= band_last_cycle[1])
+      fail("band 1 of frame 1 started before band 1 of frame 0 had been sent");
+    while (cycle < reference + WINDOW_START - 1)
       @(negedge core_clk);
-    hold_cycles = list_start_cycle[0] - band_last_cycle[0];
-    $display("frame 1 seam 0 list taken %0d cycles after the last beat of band 0", hold_cycles);
-    if (hold_cycles <= 0 || hold_cycles > 64)
-      fail($sformatf("frame 1 seam 0 list taken %0d cycles after band 0 ended", hold_cycles));
-    wait_cycles(2000);
-    early_beats = pixel_accepted[0] - BAND_BEATS;
-    $display("band 0 of frame 1: %0d beats taken while its solve runs", early_beats);
+    fork
+      send_window_list(reference);
+    join_none
+    wait_halt("band 1 of frame 1", STATUS_HALTED, IRQ_MATCH_DROPPED);
+    inputs_open = 1'b1;
+    wait_list_taken(1000, "frame 1 seam 0 list while halted");
+    send_discarded_list();
+    wait_bands_sent("band 1 of frame 1 while halted", 2 * CUT_ROWS * BEATS_PER_ROW);
+    $display("frame 1 seam 0 list: %0d beats below the band taken by offset %0d", window_counted,
+             WINDOW_LAST);
+    if (window_counted != WINDOW_LAST - WINDOW_START + 1)
+      fail($sformatf("%0d beats of the frame 1 seam 0 list taken by offset %0d, expected %0d",
+                     window_counted, WINDOW_LAST, WINDOW_LAST - WINDOW_START + 1));
+    expect_register("DROP_COUNT after the halt", REG_DROP_COUNT, window_counted);
+    axil_read(REG_MATCH_COUNT, counts);
+    expect_equal("MATCH_COUNT seam 1 after the discarded list", 32'(counts[24:16]), case_counts[2][31:0]);
+
+    // START in the gap after frame 1
+    restart_after_halt("band 1 of frame 1", IRQ_MATCH_DROPPED);
+    axil_write(REG_DROP_COUNT, 32'h0);
+
+    // The frame 2 band arrives ahead of its lists. Rows 0 to 6 fit in the
+    // ring, plus the write queue, and the input then waits for the solve.
+    accepted        = pixel_accepted[0];
+    output_stop_row = 2 * ROWS_PER_BAND + ROWS_CHECKED;
+    start_bands(2, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_cycles(3000);
+    early_beats = pixel_accepted[0] - accepted;
+    $display("band 0 of frame 2: %0d beats taken ahead of its solve", early_beats);
     if (early_beats > 7 * BEATS_PER_ROW + 8)
       fail($sformatf("%0d beats of a band taken ahead of its solve", early_beats));
     if (pixel_stall_run[0] < 1000 || pixel_stall_run[1] < 1000)
       fail("the band ahead of its solve was not held in the ring");
-
+    send_list_within(0, 1000, "frame 2 seam 0 list");
+    send_list_within(1, 1000, "frame 2 seam 1 list");
     wait_solve(0, 2, solve_cycles);
-    axil_read(REG_IRQ_STATUS, data);
-    if ((data & IRQ_BAND_SKIPPED) == 0)
-      fail($sformatf("IRQ_STATUS 0x%08h without BAND_SKIPPED", data));
-    axil_read(REG_STATUS, data);
-    if (data[5:4] !== 2'b00 || data[7:6] !== 2'b11)
-      fail($sformatf("STATUS 0x%08h after the skipped band", data));
-
-    send_list(1);
     wait_solve(1, 3, solve_cycles);
-    wait_rows(ROWS_PER_BAND + 32);
+    expect_register("DROP_COUNT after frame 2", REG_DROP_COUNT, 32'h0);
+    wait_rows(2 * ROWS_PER_BAND + ROWS_CHECKED);
   endtask
 
   // ===========================================================================
@@ -1840,7 +2261,7 @@ module mws_tb;
     case (test_name)
       "workload":     limit_cycles = 1_300_000;
       "edges":        limit_cycles = 750_000;
-      "sequence":     limit_cycles = 750_000;
+      "sequence":     limit_cycles = 1_300_000;
       "cfg_reset":    limit_cycles = 750_000;
       default:        limit_cycles = 300_000;
     endcase

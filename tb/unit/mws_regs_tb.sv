@@ -172,18 +172,25 @@ module mws_regs_tb;
   int          r_taken = 0;
   logic [31:0] r_queue [$];
 
+  int          aw_cycle = 0;
+  int          w_cycle = 0;
+  int          ar_cycle = 0;
+
   always @(posedge clk) begin
     if (awvalid && awready) begin
       aw_count++;
+      aw_cycle = cycle;
     end
     if (wvalid && wready) begin
       w_count++;
+      w_cycle = cycle;
     end
     if (bvalid && bready) begin
       b_count++;
     end
     if (arvalid && arready) begin
       ar_count++;
+      ar_cycle = cycle;
     end
     if (rvalid && rready) begin
       r_count++;
@@ -225,6 +232,25 @@ module mws_regs_tb;
     end
     if (rvalid && rresp !== 2'b00) begin
       fail("rresp is not OKAY");
+    end
+  end
+
+  // ==========================================================================
+  // Core domain DROP_COUNT
+  // ==========================================================================
+
+  // core_clk runs at twice cfg_clk with its edges on both edges of cfg_clk.
+  // The match intake registers cfg_drop_clear once and clears the count at
+  // the next core edge after its rise, which is the cfg_clk edge that ends
+  // the first cycle of the pulse.
+  logic clear_seen = 1'b0;
+  logic clear_seen_previous = 1'b0;
+
+  always @(posedge clk or negedge clk) begin
+    clear_seen          <= cfg_drop_clear;
+    clear_seen_previous <= clear_seen;
+    if (clear_seen && !clear_seen_previous) begin
+      drop_count <= '0;
     end
   end
 
@@ -724,6 +750,60 @@ module mws_regs_tb;
     expect_equal("IRQ_STATUS read with its W1C write", data, 32'h0);
   endtask
 
+  // DROP_COUNT read with its clearing write, or one cycle after the write
+  task automatic test_drop_count_read();
+    logic [31:0] data;
+    logic [3:0]  strobes [3];
+
+    strobes = '{4'b0001, 4'b0010, 4'b1111};
+    for (int round = 0; round < 6; round++) begin
+      int         lag;
+      logic [3:0] strobe;
+      lag        = round % 2;
+      strobe     = strobes[round / 2];
+      drop_count = 16'(16'h1234 + 16'h0101 * round);
+      while (!(awready && wready && arready)) begin
+        @(negedge clk);
+      end
+      fork
+        send_address_write(12'h028);
+        send_write_data(32'h0000_ffff, strobe);
+        begin
+          repeat (lag) @(negedge clk);
+          send_address_read(12'h028);
+        end
+      join
+      if (aw_cycle != w_cycle || ar_cycle - aw_cycle != lag) begin
+        fail($sformatf("DROP_COUNT read taken %0d cycles after its write, meant %0d",
+                       ar_cycle - aw_cycle, lag));
+      end
+      fork
+        wait_response_write();
+        wait_response_read(data);
+      join
+      expect_equal($sformatf("DROP_COUNT read %0d cycles after a clear with wstrb %b", lag, strobe),
+                   data, 32'h0);
+      check_register(12'h028, 32'h0);
+    end
+
+    // Only bytes 0 and 1 clear the count
+    drop_count = 16'h0bad;
+    while (!(awready && wready && arready)) begin
+      @(negedge clk);
+    end
+    fork
+      send_address_write(12'h028);
+      send_write_data(32'h0000_ffff, 4'b1100);
+      send_address_read(12'h028);
+    join
+    fork
+      wait_response_write();
+      wait_response_read(data);
+    join
+    expect_equal("DROP_COUNT read with a write of bytes 2 and 3", data, 32'h0000_0bad);
+    check_register(12'h028, 32'h0000_0bad);
+  endtask
+
   task automatic test_backpressure();
     logic [31:0] data;
 
@@ -919,6 +999,7 @@ module mws_regs_tb;
     @(registers_done);
     test_interrupts();
     test_read_after_write();
+    test_drop_count_read();
     -> interrupts_done;
   end
 

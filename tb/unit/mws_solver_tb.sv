@@ -197,6 +197,10 @@ module mws_solver_tb;
   int           throttle;
   int           skip_band;
   int           skip_busy;
+  int           halt_list;
+  int           halt_beat;
+  int           list_total;
+  int           list_start [5];
   int           drop_clear;
   int           corrupt;
   int           reset_at;
@@ -219,6 +223,12 @@ module mws_solver_tb;
     end
     if (!$value$plusargs("skip_busy=%d", skip_busy)) begin
       skip_busy = 0;
+    end
+    if (!$value$plusargs("halt_list=%d", halt_list)) begin
+      halt_list = 2;
+    end
+    if (!$value$plusargs("halt_beat=%d", halt_beat)) begin
+      halt_beat = 0;
     end
     if (!$value$plusargs("drop_clear=%d", drop_clear)) begin
       drop_clear = 0;
@@ -246,6 +256,28 @@ module mws_solver_tb;
     solve_total = 0;
     while (solve_total < MAX_SOLVES && counts[2*solve_total] != '1) begin
       solve_total++;
+    end
+    list_total    = 0;
+    list_start[0] = 0;
+    for (int index = 0; index < beat_total; index++) begin
+      if (beats[index][65] && list_total < 4) begin
+        list_total++;
+        list_start[list_total] = index + 1;
+      end
+    end
+
+    // Halt runs cut list halt_list after halt_beat beats and halt there.
+    // After START the driver sends frame 1's seam 0 list, then frame 1's
+    // seam 1 list, or frame 0's where the cut fell in it. Seam 1 then has
+    // no prior, so the frame 0 result still applies.
+    if (skip_band >= 0) begin
+      if (list_total != 4 || solve_total != 4 || halt_list < 1 || halt_list > 2
+          || halt_beat >= list_start[halt_list + 1] - list_start[halt_list]) begin
+        $display("a halt run needs two frames of two lists and a cut in list 1 or 2");
+        errors++;
+      end else begin
+        solve_total = halt_list + 2;
+      end
     end
     drive_cfg_smooth    = settings[0];
     drive_cfg_prior     = settings[1];
@@ -281,7 +313,11 @@ module mws_solver_tb;
   // ==========================================================================
 
   int  beat_index;
+  int  beat_end;
   int  lists_sent;
+  int  ended_lists [$];
+  bit  driver_paused;
+  bit  restarted;
   bit  resume;
   int  expected_drops;
   int  list_fill;
@@ -296,7 +332,10 @@ module mws_solver_tb;
     list_fill      = 0;
     clear_done     = 1'b0;
     restart_checks = 1'b0;
+    driver_paused  = 1'b0;
+    restarted      = 1'b0;
     wait (solve_total > 0 || beat_total > 0);
+    beat_end = beat_total;
     core_reset();
     // Beats offered while halted are taken at full rate and discarded.
     drive_s_match_tvalid <= 1'b1;
@@ -317,7 +356,22 @@ module mws_solver_tb;
       errors++;
     end
     start_block();
-    while (beat_index < beat_total) begin
+    while (beat_index < beat_end) begin
+      // The driver waits at the cut while the block is halted, and goes on
+      // with frame 1 once it runs again.
+      if (skip_band >= 0 && !restarted && beat_index == list_start[halt_list] + halt_beat) begin
+        driver_paused = 1'b1;
+        while (!restarted) @(posedge clk);
+        beat_index = list_start[2];
+        list_fill  = 0;
+        continue;
+      end
+      // Frame 0 seam 1 list after frame 1 seam 0 list
+      if (skip_band >= 0 && restarted && halt_list == 1 && beat_index == list_start[3]) begin
+        beat_index = list_start[1];
+        beat_end   = list_start[2];
+        continue;
+      end
       // A core reset in mid-list and mid-solve, after which the case is sent
       // again from its first beat and solved from a zero prior.
       if (beat_index == reset_at) begin
@@ -379,6 +433,11 @@ module mws_solver_tb;
       if (beats[beat_index][65]) begin
         lists_sent++;
         list_fill = 0;
+        for (int list = 0; list < list_total; list++) begin
+          if (beat_index == list_start[list + 1] - 1) begin
+            ended_lists.push_back(list);
+          end
+        end
       end
       beat_index++;
       drive_s_match_tvalid <= 1'b0;
@@ -423,7 +482,19 @@ module mws_solver_tb;
   task automatic check_solution(input logic seam, input logic [8:0] stored,
                                 input logic [8:0] outliers);
     int mismatches;
+    int entry;
     mismatches = 0;
+    entry      = solve_index;
+    // Halt runs solve the lists in the order in which they ended
+    if (skip_band >= 0) begin
+      if (solve_index >= ended_lists.size()) begin
+        $display("solve of seam %0d for a list that never ended", seam);
+        errors++;
+        solve_index++;
+        return;
+      end
+      entry = ended_lists[solve_index];
+    end
     for (int row = 0; row < ROWS; row++) begin
       read_rows[row]     = 'x;
       vertices_seen[row] = 0;
@@ -442,21 +513,21 @@ module mws_solver_tb;
     repeat (8) @(posedge clk);
 
     for (int row = 0; row < ROWS; row++) begin
-      if (vertices_seen[row] != 5 || read_rows[row] !== grids[ROWS*solve_index + row]) begin
+      if (vertices_seen[row] != 5 || read_rows[row] !== grids[ROWS*entry + row]) begin
         if (mismatches < 4) begin
-          $display("solve %0d row %0d: got %h (%0d vertices)", solve_index, row, read_rows[row],
+          $display("solve %0d row %0d: got %h (%0d vertices)", entry, row, read_rows[row],
                    vertices_seen[row]);
-          $display("solve %0d row %0d: exp %h", solve_index, row, grids[ROWS*solve_index + row]);
+          $display("solve %0d row %0d: exp %h", entry, row, grids[ROWS*entry + row]);
         end
         mismatches++;
       end
     end
-    if (32'(stored) !== counts[2*solve_index] || 32'(outliers) !== counts[2*solve_index + 1]) begin
-      $display("solve %0d counts: got %0d %0d, exp %0d %0d", solve_index, stored, outliers,
-               counts[2*solve_index], counts[2*solve_index + 1]);
+    if (32'(stored) !== counts[2*entry] || 32'(outliers) !== counts[2*entry + 1]) begin
+      $display("solve %0d counts: got %0d %0d, exp %0d %0d", entry, stored, outliers,
+               counts[2*entry], counts[2*entry + 1]);
       mismatches++;
     end
-    $display("solve %0d seam %0d: %0d mismatches, %0d cycles", solve_index, seam, mismatches,
+    $display("solve %0d seam %0d: %0d mismatches, %0d cycles", entry, seam, mismatches,
              solve_cycles);
     if (32'(solve_cycles) > 32'(worst_cycles)) begin
       worst_cycles = solve_cycles;
@@ -487,30 +558,147 @@ module mws_solver_tb;
     last_taken = s_match_tvalid & s_match_tready & s_match_tlast & running;
   end
 
-  // Bands are started as soon as their seam is READY, in seam order.
-  logic expected_band;
-  int   band_count;
-  logic skipped_seam;
-  bit   skip_watch;
+  // ==========================================================================
+  // Halt
+  // ==========================================================================
 
-  // A skipped seam must not show READY again until a later solve of it.
-  always @(posedge clk) begin
-    if (skip_watch && solve_done && solve_done_seam == skipped_seam && !skip_busy[0]) begin
-      skip_watch <= 1'b0;
+  // The bench stands in for the warp and sends band_skip. A solve that was
+  // running or requested then still ends, but leaves its seam IDLE.
+  localparam int HALT_LATENCY  = 4;
+  localparam int START_LATENCY = 6;
+
+  int          requests;
+  int          dones;
+  int          halt_age;
+  int          start_age;
+  int          idle_age;
+  int          ended_at_halt;
+  bit          halted;
+  bit          start_written;
+  bit          junk_offered;
+  logic [15:0] drop_count_at_halt;
+  logic [17:0] counts_at_halt;
+  bit   [7:0]  reported;
+
+  initial begin
+    requests      = 0;
+    dones         = 0;
+    halt_age      = 0;
+    start_age     = 0;
+    idle_age      = 0;
+    ended_at_halt = 0;
+    halted        = 1'b0;
+    start_written = 1'b0;
+    junk_offered  = 1'b0;
+    reported      = '0;
+  end
+
+  task automatic halt_error(input int check, input string message);
+    if (!reported[check]) begin
+      $display("halt check at %0t: %s", $time, message);
+      errors++;
+      reported[check] = 1'b1;
     end
-    if (skip_watch && seam_state_ready[skipped_seam]) begin
-      repeat (3) @(posedge clk);
-      if (skip_watch && seam_state_ready[skipped_seam]) begin
-        $display("skipped seam %0d is still READY", skipped_seam);
-        errors++;
-        skip_watch <= 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    if (solve_request) begin
+      requests++;
+    end
+    if (solve_done) begin
+      dones++;
+    end
+    if (halted) begin
+      halt_age++;
+      if (start_written) begin
+        start_age++;
+      end
+      idle_age = (requests == dones) ? idle_age + 1 : 0;
+
+      if (halt_age > HALT_LATENCY && !restarted) begin
+        if (running && !start_written) begin
+          halt_error(0, "RUNNING still high after band_skip");
+        end
+        if (!s_match_tready) begin
+          halt_error(1, "s_match_tready low while halted");
+        end
+        if (match_seam !== 1'b0) begin
+          halt_error(2, "MATCH_SEAM not returned to seam 0");
+        end
+        if (solve_request) begin
+          halt_error(3, "a list ended while halted");
+        end
+        if (ev_match_dropped || ev_protocol_error || drop_count != drop_count_at_halt
+            || {match_count_seam1, match_count_seam0} != counts_at_halt) begin
+          halt_error(4, "a beat offered while halted was used");
+        end
+      end
+
+      // Solves of lists from before the halt leave their seams IDLE
+      if (halt_age > HALT_LATENCY && dones <= ended_at_halt && seam_state_ready != 2'b00) begin
+        halt_error(5, $sformatf("SOLUTION_READY %b after the halt", seam_state_ready));
+      end
+
+      if (start_written && !restarted) begin
+        if (running && requests != dones) begin
+          halt_error(6, "RUNNING rose while a solve from before the halt was outstanding");
+        end
+        if (!running && start_age > START_LATENCY && idle_age > START_LATENCY) begin
+          halt_error(7, "RUNNING did not rise after START once no solve was outstanding");
+        end
       end
     end
   end
 
+  // Beats that would each show if used
+  task automatic offer_junk_beats();
+    for (int beat = 0; beat < 3; beat++) begin
+      drive_s_match_tvalid <= 1'b1;
+      drive_s_match_tdata  <= {11'h000, 8'd40, 12'd0, 12'd0, 12'(3900 - 3000 * (beat % 2)), 9'd7};
+      drive_s_match_tuser  <= 1'(beat == 1);
+      drive_s_match_tlast  <= beat == 2;
+      @(posedge clk);
+      while (!s_match_tready) @(posedge clk);
+    end
+    drive_s_match_tvalid <= 1'b0;
+    drive_s_match_tlast  <= 1'b0;
+    junk_offered = 1'b1;
+  endtask
+
+  // START after the halt, and beats offered before and after it
+  initial begin
+    wait (halted);
+    repeat (HALT_LATENCY + 2) @(posedge clk);
+    offer_junk_beats();
+    repeat (10) @(posedge clk);
+    $display("halt: START at %0t with %0d solves outstanding", $time, requests - dones);
+    drive_cfg_start <= 1'b1;
+    start_written = 1'b1;
+    repeat (2) @(posedge clk);
+    drive_cfg_start <= 1'b0;
+    if (skip_busy != 0) begin
+      if (requests == dones) begin
+        $display("no solve outstanding at START in a skip_busy run");
+        errors++;
+      end
+      offer_junk_beats();
+    end
+    while (!running) @(posedge clk);
+    $display("halt: RUNNING rose at %0t", $time);
+    repeat (2) @(posedge clk);
+    restarted = 1'b1;
+  end
+
+  // ==========================================================================
+  // Bands and solutions
+  // ==========================================================================
+
+  // Bands are started as soon as their seam is READY, in seam order.
+  logic expected_band;
+  int   band_count;
+
   initial begin
     band_count    = 0;
-    skip_watch    = 1'b0;
     solve_index   = 0;
     worst_cycles  = 0;
     expected_band = 1'b0;
@@ -533,6 +721,10 @@ module mws_solver_tb;
         stored   = seam ? match_count_seam1 : match_count_seam0;
         outliers = seam ? outlier_count_seam1 : outlier_count_seam0;
         repeat (4) @(posedge clk);
+        if (skip_band >= 0 && !prior_valid[seam]) begin
+          $display("PRIOR_VALID not set for seam %0d after its solve", seam);
+          errors++;
+        end
         check_solution(seam, stored, outliers);
         if (pause_after_lists != 0 && solve_index == pause_after_lists) begin
           core_reset();
@@ -542,18 +734,24 @@ module mws_solver_tb;
           continue;
         end
       end
-      if (band_count == skip_band && (skip_busy == 0 || (solver_busy && list_seam == expected_band))) begin
-        drive_band_seam <= expected_band;
-        drive_band_skip <= 1'b1;
+      // The halt comes once the driver waits at its cut, with a solve
+      // outstanding for skip_busy and otherwise with the expected seam READY.
+      if (band_count == skip_band && driver_paused && !halted
+          && (skip_busy != 0 ? (solver_busy && requests == ended_lists.size() && requests > dones)
+                             : seam_state_ready[expected_band])) begin
+        drive_band_seam    <= expected_band;
+        drive_band_skip    <= 1'b1;
+        ended_at_halt      = ended_lists.size();
+        drop_count_at_halt = drop_count;
+        counts_at_halt     = {match_count_seam1, match_count_seam0};
         @(posedge clk);
         drive_band_skip <= 1'b0;
-        skipped_seam    = expected_band;
-        skip_watch      = 1'b1;
-        expected_band   = ~expected_band;
+        halted          = 1'b1;
+        expected_band   = 1'b0;
         band_count++;
         continue;
       end
-      if (seam_state_ready[expected_band] && band_count != skip_band) begin
+      if (seam_state_ready[expected_band] && band_count != skip_band && !(halted && !restarted)) begin
         drive_band_seam  <= expected_band;
         drive_band_start <= 1'b1;
         @(posedge clk);
@@ -577,6 +775,10 @@ module mws_solver_tb;
     end
     if (protocol_events != (corrupt != 0 ? 2 : 0)) begin
       $display("%0d protocol error events", protocol_events);
+      errors++;
+    end
+    if (skip_band >= 0 && !(restarted && junk_offered)) begin
+      $display("the halt run did not restart");
       errors++;
     end
     $display("FIGURE solve_cycles %0d", worst_cycles);

@@ -23,9 +23,18 @@ module mws_warp_tb;
   int output_rate;
   // output rows checked in each band before the run ends
   int check_rows;
-  // bands in order, as seams; +skip repeats seam 0, which skips seam 1
+  // bands in order, as seams, of view A and of view B
   int band_count;
   int band_seam_list [4];
+  int band_seam_b_list [4];
+  // +skip sends band skip_band with the seam of the band before it, which
+  // halts the block; after the restart the first seam 0 band is warped.
+  // With +lost_b only view B does so, and view B starts that band
+  // VIEW_B_DELAY cycles after the output of the band before has ended.
+  bit skip_run;
+  bit view_b_lost;
+  int skip_band;
+  int restart_band;
   // cycle at which each seam's solution becomes ready
   int ready_cycle [2];
   int seed;
@@ -53,8 +62,21 @@ module mws_warp_tb;
     reset_cycle = 0;
     void'($value$plusargs("reset=%d", reset_cycle));
     send_errors = $test$plusargs("errors");
-    if ($test$plusargs("skip")) begin
-      band_seam_list = '{0, 0, 1, 0};
+    view_b_lost = $test$plusargs("lost_b");
+    skip_run    = $test$plusargs("skip") || view_b_lost;
+    skip_band   = 1;
+    void'($value$plusargs("skip_band=%d", skip_band));
+    if (skip_run && !view_b_lost) begin
+      band_seam_list = (skip_band == 2) ? '{0, 1, 1, 0} : '{0, 0, 1, 0};
+    end
+    band_seam_b_list = band_seam_list;
+    if (view_b_lost) begin
+      band_seam_b_list[skip_band] = 1 - band_seam_list[skip_band];
+    end
+    restart_band = skip_band + 1;
+    while (restart_band < 3
+           && (band_seam_list[restart_band] != 0 || band_seam_b_list[restart_band] != 0)) begin
+      restart_band++;
     end
     void'($urandom(seed));
   end
@@ -488,10 +510,16 @@ module mws_warp_tb;
 
   int seam_warping [2] = '{0, 0};
   int skipped = 0;
+  int skip_events = 0;
   int started = 0;
   int done_events = 0;
   int protocol_events = 0;
+  bit skip_seen = 1'b0;
+  bit halted = 1'b0;
+  bit restarted = 1'b0;
+  bit restart_started = 1'b0;
 
+  // band_skip returns both seams to IDLE, and they stay there while halted
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (rst) begin
@@ -499,7 +527,8 @@ module mws_warp_tb;
       drive_seam_state_ready <= '0;
     end
     for (int seam = 0; seam < 2; seam++) begin
-      if (running && cycle >= ready_cycle[seam] && !seam_warping[seam]) begin
+      if (running && !(skip_seen && !restarted) && cycle >= ready_cycle[seam]
+          && !seam_warping[seam]) begin
         drive_seam_state_ready[seam] <= 1'b1;
       end
     end
@@ -509,8 +538,15 @@ module mws_warp_tb;
       started <= started + 1;
     end
     if (band_skip) begin
-      drive_seam_state_ready[band_seam] <= 1'b0;
-      skipped <= skipped + 1;
+      drive_seam_state_ready <= '0;
+      skipped   <= skipped + 1;
+      skip_seen <= 1'b1;
+    end
+    if (!running) begin
+      drive_seam_state_ready <= '0;
+    end
+    if (ev_band_skipped) begin
+      skip_events <= skip_events + 1;
     end
     if (band_done) begin
       seam_warping[band_seam] <= 0;
@@ -523,19 +559,96 @@ module mws_warp_tb;
     end
   end
 
+  // running falls a few cycles after band_skip, as the match intake lets it
+  // fall, and rises again at a later START.
+  localparam int HALT_DELAY  = 3;
+  localparam int HALT_CYCLES = 2000;
+  localparam int HALT_SETTLE = 8;
+  localparam int CUT_BEATS   = 300;
+
+  int       halt_age = 0;
+  bit [5:0] reported = '0;
+  int       halt_errors = 0;
+
+  task automatic halt_error(input int check, input string message);
+    if (!reported[check]) begin
+      $display("halt check at cycle %0d: %s", cycle, message);
+      reported[check] = 1'b1;
+    end
+    halt_errors++;
+  endtask
+
+  initial begin
+    @(posedge core_clk);
+    if (skip_run && reset_cycle == 0) begin
+      while (band_skip !== 1'b1) @(posedge core_clk);
+      repeat (HALT_DELAY) @(posedge core_clk);
+      drive_running <= 1'b0;
+      halted = 1'b1;
+      $display("halt: running falls at cycle %0d", cycle);
+      repeat (HALT_CYCLES) @(posedge core_clk);
+      drive_running <= 1'b1;
+      restarted = 1'b1;
+      $display("halt: running rises at cycle %0d", cycle);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (skip_seen && !restart_started) begin
+      if (band_expected !== 1'b0) begin
+        halt_error(0, "band_expected is not seam 0 after band_skip");
+      end
+      if (band_start && !(restarted && running)) begin
+        halt_error(1, "a band started between band_skip and the restart");
+      end
+      if (band_start && restarted && running) begin
+        restart_started = 1'b1;
+      end
+    end
+    if (band_skip && (!skip_run || reset_cycle != 0 || skip_seen)) begin
+      halt_error(2, "band_skip without a band of the unexpected seam");
+    end
+    if (halted && !running) begin
+      halt_age++;
+      if (halt_age > HALT_SETTLE) begin
+        if (s_pix_a_tready !== 1'b1 || s_pix_b_tready !== 1'b1) begin
+          halt_error(3, "pixel input ready low while halted");
+        end
+        if (band_arrived_a || band_arrived_b) begin
+          halt_error(4, "a band is still held in the rings while halted");
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Pixel sources
   // ==========================================================================
 
   int source_band [2] = '{0, 0};
   int source_beat [2] = '{0, 0};
+  int restart_beats [2] = '{0, 0};
+
+  // The skipped band goes on through the halt and for CUT_BEATS beats
+  // after the restart, and every band after it up to the restart band is
+  // cut to CUT_BEATS beats. All of these must be discarded.
+  function automatic bit band_cut(int view);
+    if (!halted) begin
+      return 1'b0;
+    end
+    if (source_band[view] == skip_band) begin
+      return restart_beats[view] >= CUT_BEATS;
+    end
+    return source_band[view] > skip_band && source_band[view] < restart_band
+           && source_beat[view] >= CUT_BEATS;
+  endfunction
 
   function automatic logic [131:0] source_word(int view);
     int           seam;
     int           row;
     int           beat;
     logic [127:0] data;
-    seam = band_seam_list[source_band[view]];
+    seam = (view == 0) ? band_seam_list[source_band[view]] : band_seam_b_list[source_band[view]];
     row  = source_beat[view] / BEATS_PER_ROW;
     beat = source_beat[view] % BEATS_PER_ROW;
     data = '0;
@@ -560,25 +673,47 @@ module mws_warp_tb;
   int tready_low_b = 0;
   logic sources_on = 1'b0;
 
+  // View B holds back the band that shows the wrong seam until the warp has
+  // sent the band before it, so that view A's band, of the expected seam,
+  // is seen alone first
+  localparam int VIEW_B_DELAY = 200;
+
+  int previous_band_end = -1;
+  bit view_b_held;
+  bit view_a_alone_started = 1'b0;
+
+  assign view_b_held = view_b_lost && source_band[1] == skip_band && source_beat[1] == 0
+                       && !halted && (previous_band_end < 0 || cycle < previous_band_end + VIEW_B_DELAY);
+
   always @(posedge core_clk) begin
     if (s_pix_a_tvalid && s_pix_a_tready) begin
       source_beat[0] = source_beat[0] + 1;
-      if (source_beat[0] == BAND_BEATS) begin
+      if (restarted) begin
+        restart_beats[0] = restart_beats[0] + 1;
+      end
+      if (source_beat[0] == BAND_BEATS || band_cut(0)) begin
         source_beat[0] = 0;
         source_band[0] = source_band[0] + 1;
       end
     end
     if (s_pix_b_tvalid && s_pix_b_tready) begin
       source_beat[1] = source_beat[1] + 1;
-      if (source_beat[1] == BAND_BEATS) begin
+      if (restarted) begin
+        restart_beats[1] = restart_beats[1] + 1;
+      end
+      if (source_beat[1] == BAND_BEATS || band_cut(1)) begin
         source_beat[1] = 0;
         source_band[1] = source_band[1] + 1;
       end
     end
-    if (sources_on && !s_pix_a_tready && source_band[0] < band_count) begin
+    // A band of the unexpected seam fills its ring until the halt, and so
+    // does view A's band while view B holds back
+    if (sources_on && !s_pix_a_tready && source_band[0] < band_count
+        && !(skip_seen && !restart_started) && !(view_b_lost && source_band[1] == skip_band)) begin
       tready_low_a <= tready_low_a + 1;
     end
-    if (sources_on && !s_pix_b_tready && source_band[1] < band_count) begin
+    if (sources_on && !s_pix_b_tready && source_band[1] < band_count
+        && !(skip_seen && !restart_started)) begin
       tready_low_b <= tready_low_b + 1;
     end
     if (sources_on && source_band[0] < band_count && ($urandom % 100) < input_rate) begin
@@ -586,7 +721,10 @@ module mws_warp_tb;
     end else if (!(s_pix_a_tvalid && !s_pix_a_tready)) begin
       drive_s_pix_a_tvalid <= 1'b0;
     end
-    if (sources_on && source_band[1] < band_count && ($urandom % 100) < input_rate) begin
+    if (band_start && view_b_held) begin
+      view_a_alone_started <= 1'b1;
+    end
+    if (sources_on && source_band[1] < band_count && !view_b_held && ($urandom % 100) < input_rate) begin
       {drive_s_pix_b_tvalid, drive_s_pix_b_tuser, drive_s_pix_b_tlast, drive_s_pix_b_tdata} <= source_word(1);
     end else if (!(s_pix_b_tvalid && !s_pix_b_tready)) begin
       drive_s_pix_b_tvalid <= 1'b0;
@@ -609,6 +747,13 @@ module mws_warp_tb;
     if (rst && reset_cycle > 0 && cycle > 100) begin
       output_band = source_band[0] + 1;
       output_beat = 0;
+    end
+    if (band_skip && skip_run && reset_cycle == 0) begin
+      if (output_band != skip_band || output_beat != 0) begin
+        $display("band_skip at output band %0d beat %0d", output_band, output_beat);
+        errors = errors + 1;
+      end
+      output_band = restart_band;
     end
     if (m_pix_tvalid && m_pix_tready) begin
       int seam;
@@ -639,6 +784,9 @@ module mws_warp_tb;
         $display("band %0d seam %0d: %0d cycles", output_band, seam, band_cycles[output_band]);
         output_beat = 0;
         output_band = output_band + 1;
+        if (output_band == skip_band) begin
+          previous_band_end = cycle;
+        end
       end
     end
   end
@@ -695,8 +843,35 @@ module mws_warp_tb;
       $display("solution rows read too close together %0d times", read_gap_errors);
       errors = errors + 1;
     end
-    if (skipped != (($test$plusargs("skip") && reset_cycle == 0) ? 1 : 0)) begin
+    if (skip_run && reset_cycle == 0) begin
+      if (skipped != 1 || skip_events != 1) begin
+        $display("band_skip high %0d cycles and ev_band_skipped %0d, expected 1 and 1",
+                 skipped, skip_events);
+        errors = errors + 1;
+      end
+      if (started != skip_band + 1 || !restart_started) begin
+        $display("%0d bands started, expected %0d with the restart band last",
+                 started, skip_band + 1);
+        errors = errors + 1;
+      end
+      if (!restarted) begin
+        $display("the block was not halted");
+        errors = errors + 1;
+      end
+      if (view_a_alone_started) begin
+        $display("a band started while view B held back its first beat");
+        errors = errors + 1;
+      end
+      if (view_b_lost && previous_band_end < 0) begin
+        $display("the band before the skipped band was not sent");
+        errors = errors + 1;
+      end
+    end else if (skipped != 0 || skip_events != 0) begin
       $display("skipped bands %0d", skipped);
+      errors = errors + 1;
+    end
+    if (halt_errors != 0) begin
+      $display("halt checks failed %0d times", halt_errors);
       errors = errors + 1;
     end
 

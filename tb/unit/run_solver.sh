@@ -26,11 +26,12 @@ fi
 runs=(
   "workload"
   "workload +throttle=1"
-  "workload +skip_band=0 +skip_busy=1"
+  "halt +skip_band=0 +skip_busy=1"
+  "halt +skip_band=0 +skip_busy=1 +halt_list=1 +halt_beat=100"
   "workload +reset_at=300"
   "edges +drop_clear=1 +corrupt=1"
   "edges +reset_at=258"
-  "sequence +skip_band=1"
+  "halt +skip_band=1 +halt_beat=100"
   "core_reset +pause_after_lists=2"
   "cfg_reset +cfg_change=1"
 )

@@ -31,7 +31,9 @@ runs=(
   "+grid=1 +bands=2 +rows=300 +input_rate=85 +output_rate=70 +seed=3"
   "+grid=1 +rows=200 +input_rate=50 +output_rate=50 +seed=9"
   "+grid=2 +rows=300 +ready0=60000 +output_rate=90"
-  "+grid=1 +bands=3 +rows=100 +skip"
+  "+grid=1 +bands=4 +rows=100 +skip"
+  "+grid=2 +bands=4 +rows=100 +skip +skip_band=2 +seed=7"
+  "+grid=1 +bands=3 +rows=100 +lost_b +seed=11"
   "+grid=1 +bands=2 +rows=200 +skip +reset=100000"
   "+grid=1 +rows=100 +errors"
 )
