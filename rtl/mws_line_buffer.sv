@@ -82,6 +82,7 @@ module mws_line_buffer (
   logic       row_ready_next;
   logic [3:0] filter_valid;
   logic       gate_reset;
+  logic       halt;
 
   // The gate takes its own copy of the late reset, made from the early one
   // on the free-running clock, because the gate's clock pin is early in the
@@ -90,7 +91,7 @@ module mws_line_buffer (
     gate_reset <= rst_port;
   end
 
-  assign unit_enable = gate_reset | port_valid | (queue_used != 3'd0) | write_valid
+  assign unit_enable = gate_reset | halt | port_valid | (queue_used != 3'd0) | write_valid
                      | fetch_step | req_step | read_step | fetch_row_start
                      | protocol_error | (row_ready ^ row_ready_next)
                      | sample_valid | (|filter_valid);
@@ -124,6 +125,12 @@ module mws_line_buffer (
     running_local <= ~rst & running;
   end
 
+  // The block halts when running falls. The queue and the ring are then
+  // emptied, and the port waits for a seam 0 band again.
+  always_ff @(posedge core_clk) begin
+    halt <= running_local & ~running;
+  end
+
   // After START every beat is dropped until the first beat of a seam 0 band
   assign start_beat = running_local & (port_user == 2'b01);
   assign kept       = synced | start_beat;
@@ -137,7 +144,7 @@ module mws_line_buffer (
                     | (port_data[127:120] != 8'd0);
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || halt) begin
       synced         <= 1'b0;
       in_word        <= 7'd0;
       in_row         <= 12'd0;
@@ -289,7 +296,7 @@ module mws_line_buffer (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || halt) begin
       read_slot  <= 3'd0;
       write_slot <= 3'd0;
       queue_used <= 3'd0;
@@ -356,7 +363,7 @@ module mws_line_buffer (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || halt) begin
       fetch_row    <= LAST_ROW;
       rows_ahead   <= 4'd1;
       row_ready    <= 1'b0;

@@ -114,12 +114,29 @@ module mws_match_intake (
   // Run control
   // ==========================================================================
 
-  logic running_next;
+  logic [1:0] timing;
+  logic       halt;
+  logic       start_taken;
+  logic       start_waiting;
+  logic       running_next;
 
-  assign running_next = ~rst & (running | start_rise);
+  // A band of the unexpected seam halts the block. A START after such a
+  // halt waits until the solves requested before it have ended, so that
+  // no late solve_done meets a list of the new run.
+  assign halt         = band_skip_q;
+  assign start_taken  = (start_rise & ~running) | start_waiting;
+  assign running_next = ~rst & ~halt & (running | (start_taken & ~(|timing)));
 
   always_ff @(posedge clk) begin
     running <= running_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_waiting <= 1'b0;
+    end else begin
+      start_waiting <= start_taken & ~running_next;
+    end
   end
 
   // ==========================================================================
@@ -136,12 +153,12 @@ module mws_match_intake (
 
   assign accept = s_match_tvalid & s_match_tready;
 
-  // A beat taken while halted is discarded here.
+  // A beat taken while halted, or in the cycle of a halt, is discarded here.
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept & running;
+      beat_valid <= accept & running & ~halt;
     end
   end
 
@@ -164,8 +181,6 @@ module mws_match_intake (
   // ==========================================================================
 
   logic [2:0] seam_state [2];
-  logic [1:0] skip_pending;
-  logic [1:0] timing;
   logic       unit_enable;
   logic       unit_clk;
 
@@ -231,7 +246,7 @@ module mws_match_intake (
   end
 
   always_ff @(posedge unit_clk) begin
-    if (rst) begin
+    if (rst || halt) begin
       match_seam <= 1'b0;
     end else if (list_end) begin
       match_seam <= ~match_seam;
@@ -274,7 +289,6 @@ module mws_match_intake (
 
   logic       done_seam;
   logic [2:0] state_next [2];
-  logic [1:0] skip_next;
 
   // band_done names the seam being warped. Where band_seam already points at
   // the next band, the other seam is the one that is WARPING.
@@ -282,20 +296,17 @@ module mws_match_intake (
 
   for (genvar seam = 0; seam < 2; seam++) begin : g_seam
     logic beat_here;
-    logic skip_here;
     logic start_here;
     logic done_here;
     logic solved_here;
 
     assign beat_here   = beat_valid & (match_seam == seam[0]);
-    assign skip_here   = band_skip_q & (band_seam_q == seam[0]);
     assign start_here  = band_start_q & (band_seam_q == seam[0]);
     assign done_here   = band_done_q & (done_seam == seam[0]);
     assign solved_here = solve_done_q & (solve_done_seam_q == seam[0]);
 
     always_comb begin
       state_next[seam] = seam_state[seam];
-      skip_next[seam]  = skip_pending[seam];
       case (seam_state[seam])
         STATE_IDLE: begin
           if (beat_here) begin
@@ -303,26 +314,18 @@ module mws_match_intake (
           end
         end
         STATE_INTAKE: begin
-          if (skip_here) begin
-            skip_next[seam] = 1'b1;
-          end
           if (beat_here && beat_last) begin
             state_next[seam] = STATE_SOLVING;
           end
         end
         STATE_SOLVING: begin
           if (solved_here) begin
-            state_next[seam] = (skip_pending[seam] | skip_here) ? STATE_IDLE : STATE_READY;
-            skip_next[seam]  = 1'b0;
-          end else if (skip_here) begin
-            skip_next[seam] = 1'b1;
+            state_next[seam] = STATE_READY;
           end
         end
         STATE_READY: begin
           if (start_here) begin
             state_next[seam] = STATE_WARPING;
-          end else if (skip_here) begin
-            state_next[seam] = STATE_IDLE;
           end
         end
         STATE_WARPING: begin
@@ -336,13 +339,13 @@ module mws_match_intake (
       endcase
     end
 
+    // A halt abandons the list being taken, and a solve that ends later
+    // leaves its seam IDLE
     always_ff @(posedge unit_clk) begin
-      if (rst) begin
-        seam_state[seam]   <= STATE_IDLE;
-        skip_pending[seam] <= 1'b0;
+      if (rst || halt) begin
+        seam_state[seam] <= STATE_IDLE;
       end else begin
-        seam_state[seam]   <= state_next[seam];
-        skip_pending[seam] <= skip_next[seam];
+        seam_state[seam] <= state_next[seam];
       end
     end
 

@@ -95,9 +95,11 @@ module mws_regs (
   end
 
   // When a write and a read are pending together, the write goes first and
-  // the read follows one cycle later with the updated value.
+  // the read follows one cycle later with the updated value. A read also
+  // waits while a DROP_COUNT clear is on its way to the core, because the
+  // count clears one cfg_clk cycle after the write.
   assign write_fire = aw_pending & w_pending;
-  assign read_fire  = ar_pending & ~write_fire;
+  assign read_fire  = ar_pending & ~write_fire & ~cfg_drop_clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin

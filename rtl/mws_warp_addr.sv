@@ -83,20 +83,39 @@ module mws_warp_addr (
   logic [3:0]  setup_count;
   logic        generate_done;
   logic        band_found;
+  logic        band_found_b;
   logic        seam_matches;
+  logic        seam_matches_b;
   logic        band_go;
   logic        row_read;
   logic [5:0]  row_read_index;
   logic        running_local;
+  logic        step_lost;
+  logic        halting;
 
   always_ff @(posedge core_clk) begin
     running_local <= ~rst & running;
   end
 
-  assign band_found   = running_local & band_arrived_a;
-  assign seam_matches = band_seam_a == band_expected;
-  assign band_go      = band_found & seam_matches & seam_state_ready[band_expected]
-                      & band_arrived_b & row_ready_a & row_ready_b;
+  // From a band of the unexpected seam on either view until running falls,
+  // no band is looked at, because the rings still hold the band that halts
+  // the block.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      halting <= 1'b0;
+    end else begin
+      halting <= step_lost | (halting & running_local);
+    end
+  end
+
+  assign band_found     = running_local & ~halting & band_arrived_a;
+  assign band_found_b   = running_local & ~halting & band_arrived_b;
+  assign seam_matches   = band_seam_a == band_expected;
+  assign seam_matches_b = band_seam_b == band_expected;
+  assign band_go        = band_found & seam_matches & band_found_b & seam_matches_b
+                        & seam_state_ready[band_expected] & row_ready_a & row_ready_b;
+  assign step_lost      = (band_state == BAND_IDLE)
+                        & ((band_found & ~seam_matches) | (band_found_b & ~seam_matches_b));
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -124,13 +143,12 @@ module mws_warp_addr (
 
       case (band_state)
         BAND_IDLE: begin
-          // A band of the other seam shows that the expected band was
-          // skipped; the arrived band then waits for its own seam.
-          if (band_found && !seam_matches) begin
+          // A band of the other seam on either view halts the block, which
+          // then starts again at seam 0
+          if (step_lost) begin
             band_skip       <= 1'b1;
             ev_band_skipped <= 1'b1;
-            band_seam       <= band_expected;
-            band_expected   <= band_seam_a;
+            band_expected   <= 1'b0;
           end else if (band_go) begin
             band_start        <= 1'b1;
             band_active       <= 1'b1;
@@ -139,8 +157,6 @@ module mws_warp_addr (
             setup_count       <= 4'd0;
             sol_read          <= 1'b1;
             sol_row           <= 6'd0;
-            ev_protocol_error <= protocol_error_a | protocol_error_b
-                               | (band_seam_b != band_seam_a);
           end
         end
 
