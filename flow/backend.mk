@@ -62,7 +62,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb flow/route.tcl flow/corners.tcl
 
 # Timing repair on the routed wires, with the touched nets routed again
 $(FLOW_DIR)/eco.odb: private THREADS = $(BACKEND_THREADS)
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl flow/corners.tcl \
+    flow/threshold_swap.tcl
 	$(LAYOUT_CMD) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
 
 # ---------------------------------------------------------------------------

@@ -274,6 +274,13 @@ proc eco_round {round changes} {
 eco_round 1 {balance_clocks repair_all}
 eco_round 2 {balance_taps_again repair_all}
 
+# The last setup misses take SLVT cells, which change no wire, so they need
+# no round. The final timing on sign-off's extraction came out up to 2 ps
+# below the figure here, and the target keeps margin beyond that.
+source flow/threshold_swap.tcl
+set swap_setup_target 10
+threshold_swap $swap_setup_target $hold_margin 3
+
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
