@@ -34,8 +34,7 @@ export RTL_DIR RTL_FILES FUNC_SDC SYNTH_SDC SYNTH_DIR
 include tools/tools.mk
 
 # Stage and check rules kept beside their scripts
--include tools/equiv.mk tools/sim.mk flow/backend.mk flow/views.mk flow/handoff.mk flow/scan.mk scripts/checks.mk \
-          eco/eco.mk
+-include tools/equiv.mk tools/sim.mk flow/backend.mk flow/views.mk flow/handoff.mk flow/scan.mk scripts/checks.mk
 
 LOG_DIR      := $(FLOW_DIR)/logs
 
@@ -122,18 +121,10 @@ SIGNOFF_CHECKS := signoff-run own-checks power-leakage scan-sim check-reset-x-ne
 # The layout that the own checks read is named here, because from an empty
 # build the checks' default, taken before the final stage exists and
 # exported, was the placed one.
-#
-# The trial ECO is built on the base's final layout and judged after the
-# base's checks, whatever their verdict, so that a miss of the base hides
-# nothing of the ECO's. The two sign-off runs never overlap, since one run
-# alone takes most of the machine's memory.
 signoff:
 	$(MAKE) final views
-	status=0; \
 	$(MAKE) -k EQUIV_NETLIST=$(FINAL_DIR)/$(DESIGN_TOP).v CHECK_LAYOUT=$(FINAL_DIR)/$(DESIGN_TOP).odb \
-	    $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) eco-final eco-views && $(MAKE) eco-signoff-run || status=1; \
-	exit $$status
+	    $(SIGNOFF_CHECKS)
 
 # The configuration reads its layout files from the flow folder of this build
 signoff-run:

@@ -74,7 +74,7 @@ await() {
 }
 
 # ---------------------------------------------------------------------------
-# Sources track: model, function and the trial ECO
+# Sources track: model, function and the placed layout
 # ---------------------------------------------------------------------------
 
 unit_benches() {
@@ -83,10 +83,8 @@ unit_benches() {
     bash tb/unit/run_warp.sh "$CI_DIR/units/warp"
 }
 
-# The equivalence check of the ECO runs beside its layout, on the threads
-# that the layout leaves of JOBS
 sources_track() {
-    export THREADS=$CHECK_THREADS EQUIV_THREADS=$((JOBS - CHECK_THREADS))
+    export THREADS=$CHECK_THREADS
 
     check model      python3 model/test_model.py
     check function   signoff run signoff/mws_top.toml --only lock,design,bench,coverage,mutants \
@@ -94,18 +92,11 @@ sources_track() {
     check units      unit_benches
     check bad_slack  make check-slack-bad
     check bad_floorplan make check-floorplan-bad
-    check bad_eco_derive make eco-derive-bad
 
     # Placed layout
     await flow
     check early      signoff run signoff/mws_top.toml --early build/flow/place.def \
                        --out "$CI_DIR/early" -j "$JOBS"
-
-    # Trial metal-only ECO on the final layout
-    await final
-    check eco_derive make eco-derive eco-derive-null
-    check eco_layout make -j 2 -O eco-final eco-equiv
-    check bad_eco_hold make eco-hold-bad
 }
 
 # ---------------------------------------------------------------------------
