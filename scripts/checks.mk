@@ -207,6 +207,21 @@ clock-breakdown:
 	    CLOCK_NAME=core_clk $(LAYOUT_CMD) scripts/clock_breakdown.tcl > $(CHECK_DIR)/clock_breakdown.log 2>&1; \
 	    status=$$?; grep '^breakdown' $(CHECK_DIR)/clock_breakdown.log; exit $$status
 
+# How far the cfg_clk pin may arrive after or before the core_clk pin, at SS
+# and FF, from the crossing paths on a sign-off run's parasitics
+OFFSET_RUN ?= build/signoff/$(DESIGN_TOP)
+
+.PHONY: clock-offset
+
+clock-offset:
+	mkdir -p $(CHECK_DIR)
+	for corner in ss ff; do \
+	  OFFSET_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb OFFSET_CORNER=$$corner \
+	      OFFSET_SPEF=$(OFFSET_RUN)/parasitics/$$(echo $$corner | tr a-z A-Z).spef \
+	      $(LAYOUT_CMD) scripts/clock_offset.tcl > $(CHECK_DIR)/clock_offset_$$corner.log 2>&1; \
+	  status=$$?; grep '^offset' $(CHECK_DIR)/clock_offset_$$corner.log; test $$status -eq 0 || exit 1; \
+	done
+
 # The core_clk trunk and the cfg_clk line drawn from the final DEF
 clock-picture:
 	mkdir -p $(CHECK_DIR)
