@@ -1203,7 +1203,6 @@ module mws_tb;
   // Halts on a band of the other seam and lists held behind a band
   // ===========================================================================
 
-  localparam logic [31:0] STATUS_MATCH_SEAM = 32'h0000_0100;
   localparam logic [31:0] STATUS_BAND_SEAM  = 32'h0000_0200;
   localparam logic [31:0] STATUS_PRIOR_BOTH = STATUS_PRIOR_SEAM0 | STATUS_PRIOR_SEAM1;
   localparam logic [31:0] STATUS_READY_BOTH = STATUS_RUNNING | STATUS_READY_SEAM0 | STATUS_READY_SEAM1
@@ -2001,9 +2000,9 @@ module mws_tb;
 
   int window_counted = 0;
 
-  // Sends the next list back to back from the cycle after the call and
-  // counts the beats below the band that are taken up to WINDOW_LAST
-  // cycles after reference
+  // Sends the next list back to back, its first beat offered at once, and
+  // counts the beats below the band that are taken up to WINDOW_LAST cycles
+  // after reference
   task automatic send_window_list(input int reference);
     logic [67:0] entry;
     int          offset;
