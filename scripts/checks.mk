@@ -198,7 +198,7 @@ clock-report:
 	CLOCK_LAYOUT=$(FLOW_DIR)/final/$(DESIGN_TOP).odb CLOCK_SPEF=$(FLOW_DIR)/final/$(DESIGN_TOP).spef \
 	    $(LAYOUT_CMD) scripts/clock_arrivals.tcl > $(CHECK_DIR)/clock_arrivals.log 2>&1; \
 	    status=$$?; grep '^clock' $(CHECK_DIR)/clock_arrivals.log; test $$status -eq 0
-	python3 scripts/clock_targets.py $(CHECK_DIR)/clock_arrivals.log
+	python3 scripts/clock_targets.py $(CHECK_DIR)/clock_arrivals.log --pending signoff/pending
 
 # Insertion delay of core_clk split by stage, at SS and FF
 clock-breakdown:
