@@ -18,7 +18,9 @@ filters each row in its line-buffer pair and sends the solution one vertex a
 cycle. DR-21 to DR-23 come from the review of release 1.0, DR-24 to DR-28 from
 the review of the plan for metal-only changes (plan, section 12), and DR-29
 to DR-33 from the review of the plan for release 1.3, with pins held and a
-designed clock distribution (plan, section 13).
+designed clock distribution (plan, section 13). DR-34 to DR-43 come from the
+review of the rule that halts the block on a band of the unexpected seam
+(plan, section 5.2), with the DROP_COUNT read beside its clear.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +114,8 @@ designed clock distribution (plan, section 13).
        when that band is skipped.
      - Minor
      - The copy never waits (DR-17), and a band of the unexpected seam
-       marks the expected seam's band skipped (plan, section 5.2).
-     - sequence: frame without the seam 1 band
+       halts the block until START (plan, section 5.2).
+     - sequence: frame without its seam 0 band
    * - DR-13
      - 30,000 cells in the 60 um warp region is 68% local density, and the
        region widths overran the outline.
@@ -154,7 +156,7 @@ designed clock distribution (plan, section 13).
      - Serious
      - A seam's next match list is held by tready until the band using its
        present solution has been warped (plan, section 5.2).
-     - sequence: list offered during its seam's band
+     - workload: list offered during its seam's band
    * - DR-18
      - After repair on global routes the worst setup path, -38.9 ps, lies
        inside a row filter, from select[0][1][2] to row[30] of view A pair
@@ -350,4 +352,86 @@ designed clock distribution (plan, section 13).
        any final DEF's pins with it and fails on a difference.
      - make check-pins on run 34 (release 1.2's layout) and on every final
        layout in CI; make check-pins-bad.
-
+   * - DR-34
+     - View B loses its seam 0 band while view A is whole: view A's seam is
+       the only one compared with the expected seam, so every later band
+       pairs two frames and raises only PROTOCOL_ERROR.
+     - Serious
+     - The seam of each view's band is compared with the expected seam, and
+       a wrong seam on either view halts the block; the PROTOCOL_ERROR for
+       a view B seam that differs from view A's is gone.
+     - edges: a view B band lost; warp unit bench, lost_b and skip runs.
+   * - DR-35
+     - A match list that is lost or sent twice shifts every later list to
+       the other seam, each beat flagged as a protocol error, and the
+       block never halts.
+     - Serious
+     - None in this change. The lists carry no frame number; the plan
+       states the limit, and software restarts the block with a core
+       reset on protocol errors of the match port.
+     - None; open.
+   * - DR-36
+     - A frame whose two bands are both lost leaves every later band
+       warped with the solution of the frame before, with no flag.
+     - Serious
+     - None in this change; the plan states the limit, since bands and
+       lists carry no frame number.
+     - None; open.
+   * - DR-37
+     - START written from the BAND_SKIPPED handler while a solve runs takes
+       effect mid-frame, and the three inputs then find their next list or
+       band at different points of the frame.
+     - Moderate
+     - START must be written in the frame gap (Integration Notes, Software
+       Sequence), where every solve has ended, so it takes effect at once.
+     - workload: START written while a solve from before the halt runs;
+       solver unit bench, halt runs.
+   * - DR-38
+     - A halted seam is IDLE while its solve still runs, the plan said that
+       the solver touches a solution memory only while its seam is
+       SOLVING, and START waited for "that solve" alone.
+     - Moderate
+     - RUNNING stays low until every solve requested before the halt has
+       ended; the plan states that such a solve stores its solution and
+       sets its events while the seam stays IDLE.
+     - solver unit bench, halt with one solve running and one requested.
+   * - DR-39
+     - The cycle of the halt was given only by implication, a list whose
+       tlast falls in the window was said to be abandoned though its solve
+       runs, and a halt could seem to cut the band being warped.
+     - Moderate
+     - Ports and Registers, section 4, counts the window from the later of
+       the wrong band's first beat and the last output beat of the band
+       before, gives its three cycles, and states that such a list is
+       solved; the plan states that a halt never cuts a band short.
+     - sequence: match beats taken 2, 3 and more cycles after the band
+       that halts the block.
+   * - DR-40
+     - A read one cycle after a clearing DROP_COUNT write was not covered
+       by section 4, and the clear's timing was not given.
+     - Moderate
+     - Section 4 gives the outcome for a read presented with or after the
+       clearing write; mws_regs holds a read while the clear is on its way
+       to the core.
+     - edges: reads in the cycle of the write and one cycle after it, and
+       a drop swept across the clear; regs unit bench.
+   * - DR-41
+     - START held for a solve that a core reset then abandons, and START
+       in the cycle of a halt, had no stated outcome.
+     - Minor
+     - The plan states that a core reset cancels a held START and that
+       START is ignored until RUNNING reads 0.
+     - None; stated from the RTL.
+   * - DR-42
+     - The halt's side effects on the counters and events, and on beats
+       discarded while halted, were not stated.
+     - Minor
+     - The plan states them (section 5.2), and that discarded beats raise
+       no error, drop or count (section 5.1).
+     - solver unit bench, halt runs: beats discarded with no event.
+   * - DR-43
+     - The unit interface table had no row for the line buffers' band and
+       row status, which the halt depends on.
+     - Minor
+     - Rows added (plan, section 11).
+     - None needed.

@@ -83,9 +83,29 @@ placed release 1.1 must re-route its connections to the block once.
 core_clk (740.7 ps, 1.35 GHz) and cfg_clk (1481.4 ps) enter on the west
 edge. cfg_clk must be core_clk divided by two outside the block, from the
 same source, with the rising edges aligned at the block's pins. Every path
-between the two is timed inside the block, so their pin arrivals must match
-within the hold margin of the crossing paths, and no synchronizer stands
-between them.
+between the two is timed inside the block as a single-cycle path, some one
+gate long, and no synchronizer stands between them, so the chip must hold
+the offset of the cfg_clk pin against the core_clk pin within the range of
+the following table. The range comes from the least setup and hold slack
+of the paths between the two clocks in sign-off run 55 on layout run 53, from
+``make clock-offset`` on that run's parasitics, one corner a session. A
+late cfg_clk pin takes its setup slack from the paths that cfg_clk launches
+and its hold slack from those that it captures, and an early one the
+reverse.
+
+======  ==========================  ==========================  ================================================
+Corner  cfg_clk late by at most     cfg_clk early by at most    Binding paths
+======  ==========================  ==========================  ================================================
+SS      154.7 ps                    63.2 ps                     late: hold, reset synchronizer to
+                                                                core_in_reset_seen; early: setup, reset
+                                                                synchronizer to s_axil_rdata
+FF      30.8 ps                     46.3 ps                     late: hold, events_held to irq_status; early:
+                                                                hold, cfg_smooth to the solver's copy
+======  ==========================  ==========================  ================================================
+
+The offset must therefore lie within 30.8 ps late and 46.3 ps early at
+every corner. The figures carry the constraints' 5% derates and clock
+uncertainties, and no margin beyond them.
 
 core_clk runs from its pin on a trunk along the strip to a tap in each
 region, and each region's tree grows from its tap; cfg_clk runs through a
@@ -116,26 +136,27 @@ clocks to the block's pins aligned; the block's own insertion delay is
 inside its timing views.
 
 **The insertion delay moved against release 1.2, an interface change.**
-The registers now receive core_clk about 126 ps earlier at SS, so every
-clock arc of the timing models moved. At SS the core_clk clock-to-output
-delays are 70 to 225 ps shorter and the input setup constraints 73 to
-261 ps longer, since the paths behind the ports changed as well, and a
-chip that balanced its own registers to release 1.2's arrival loses hold
-margin on the block's outputs by as much as the outputs moved. The models' clock tree paths at
-the smallest input transition, from ``make views`` on runs 34 and 45, are
-given in the following table in ps, as least and most.
+The registers now receive core_clk about 125 ps earlier at SS, so every
+clock arc of the timing models moved, and a chip that balanced its own
+registers to release 1.2's arrival loses hold margin on the block's outputs
+by as much as the outputs moved. The models' clock tree paths at the
+smallest input transition, from ``make views`` on runs 34 and 53, are given
+in the following table in ps, as least and most.
 
 ========  =========================  =========================
-Corner    core_clk, 1.2 / 1.3        cfg_clk, 1.2 / 1.3
+Corner    core_clk, 1.2 / run 53     cfg_clk, 1.2 / run 53
 ========  =========================  =========================
-SS        480.6-566.0 / 364.8-425.4  565.2-593.5 / 390.5-412.2
-TT        367.8-432.5 / 284.7-345.2  418.7-438.1 / 315.9-331.8
-FF        303.9-361.1 / 238.4-305.8  332.3-347.1 / 275.4-288.0
+SS        480.6-566.0 / 355.7-438.9  565.2-593.5 / 396.5-418.4
+TT        367.8-432.5 / 282.9-348.3  418.7-438.1 / 320.4-336.8
+FF        303.9-361.1 / 235.8-309.2  332.3-347.1 / 278.7-292.4
 ========  =========================  =========================
 
 ``make compare-views`` against release 1.2 lists every moved arc by
 corner, clock and timing type, and passes only while each move lies in
-the range that ``doc/view_moves.txt`` states for it.
+the range that ``doc/view_moves.txt`` states for it. On run 53 it fails:
+the listing still gives the moves of run 45, and where a port table's load
+axis changed, the comparison reads the two tables point by point (record
+Loss of Step and the DROP_COUNT Read in mws_top, section 5).
 
 4. Resets
 =========
@@ -297,8 +318,15 @@ The sequence after power-up is as follows.
    error flags after each frame.
 
 After core_rst_n the block is halted: the stream inputs' tready rise and
-their beats are discarded until START. After a core_rst_n alone, CORE_RESET is set in IRQ_STATUS, and step 3 must be
-repeated.
+their beats are discarded until START. After a core_rst_n alone, CORE_RESET
+is set in IRQ_STATUS, and step 3 must be repeated.
+
+BAND_SKIPPED means that a band of the other seam arrived, because a band was
+lost, sent twice or sent out of order. The block has then halted as after a
+core reset, but keeps its registers, counters and priors, and discards every
+beat until START. Software clears the bit and repeats step 3 in the next
+frame gap. The frame in which the loss was seen has no output from that
+point on, and the frames after START are warped normally.
 
 11. Hand-off Views
 ==================
@@ -574,6 +602,12 @@ still rebuilds the base. The ECO stage has been tried on a trial change
 (revision 0x03 and a new STATUS bit), recorded in Spare Cells and a Trial
 Metal-Only ECO in mws_top. Release 1.2 holds no ECO.
 
+The present layout needs no ECO, so the stage's scripts, patches, cases
+and configuration stay in the tree outside the build and CI: the Makefile
+no longer includes ``eco/eco.mk``. The steps and targets below run at
+commit 742a53a, in a checkout of which ``make final`` and then the targets
+of steps 5 to 7 rebuild the trial on the 1.3 candidate of run 45.
+
 15.1 Steps
 ----------
 
@@ -636,8 +670,8 @@ A metal-only ECO on this block takes the following steps.
    and joins a cfg_clk leaf, so that it reads as removed, added and a new
    clock sink though it stays in its place.
 
-``make signoff`` runs steps 5 to 7 after the base's own checks. The make
-targets in the following table check the stage itself.
+At that commit ``make signoff`` runs steps 5 to 7 after the base's own
+checks. The make targets in the following table check the stage itself.
 
 =====================  ==================================================================
 Target                 Check

@@ -57,9 +57,10 @@ Each pixel input counts its beats: 128 a row and 3840 rows a band. The first
 beat of a band must have tuser[0] = 1 and tuser[1] set to the band's seam, and
 the beat that ends each row must have tlast = 1. tuser[0] and tlast are not
 used to find band and row ends, which come from the count. A first beat
-without tuser[0], a tlast on the wrong beat, a tuser[0] inside a band, nonzero
-bits 127:120, or a view B band whose seam differs from view A's raises
-PROTOCOL_ERROR. The beats are used as counted, and the band's seam is view A's.
+without tuser[0], a tlast on the wrong beat, a tuser[0] inside a band or
+nonzero bits 127:120 raises PROTOCOL_ERROR, and the beats are used as
+counted. A band of either view whose seam is not the one expected raises
+BAND_SKIPPED and halts the block (plan, section 5.2).
 
 At full rate both pixel inputs keep tready high through a band. An input
 stops only when its view's ring is full, which happens when the output is
@@ -133,8 +134,9 @@ Release  REVISION  ID
 3.2 STATUS
 ----------
 
-RUNNING is set by START and cleared by core_rst_n. SOLVER_BUSY is high while
-the solver works on a seam. BAND_ACTIVE is high while a band is warped.
+RUNNING is set by START, and cleared by core_rst_n and by the halt that
+raises BAND_SKIPPED. SOLVER_BUSY is high while the solver works on a seam.
+BAND_ACTIVE is high while a band is warped.
 SOLUTION_READY is high for a seam in state READY. PRIOR_VALID is high for a
 seam that has been solved since the last core_rst_n. MATCH_SEAM is the seam
 that the next match list belongs to, and BAND_SEAM the seam that the next band
@@ -147,16 +149,16 @@ reset. While it is high the other STATUS fields read as zero.
 irq is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit,
 and is driven from a flop. The events are listed in the following table.
 
-==============  ===================================================================
+==============  ===========================================================================================
 Bit             Set when
-==============  ===================================================================
+==============  ===========================================================================================
 SOLVE_DONE      a seam's solve ends and its solution is stored
 BAND_DONE       the last output beat of a band is taken by m_pix_tready
 MATCH_DROPPED   a match is dropped at intake (section 2.2)
 PROTOCOL_ERROR  any protocol error of sections 2.1 and 2.2
-BAND_SKIPPED    a band arrives for the other seam than expected (plan, section 5.2)
+BAND_SKIPPED    a band arrives for the other seam than expected, and the block halts (plan, section 5.2)
 CORE_RESET      the core_clk logic enters reset
-==============  ===================================================================
+==============  ===========================================================================================
 
 4. Concurrent Requests
 ======================
@@ -172,10 +174,20 @@ Write of 1 to an IRQ_STATUS bit in the cycle its event occurs  the bit stays set
 DROP_COUNT write in the cycle a match is dropped               the count becomes 1
 SMOOTH, PRIOR or THRESHOLD written during a solve              the solve keeps the values copied at its start
 START written while running                                    ignored
+START written after a halt while earlier solves run            RUNNING rises when the last of them ends
 Match list for a seam whose band is READY or WARPING           held by tready until that band has been warped
 Band that arrives before its seam's solve ends                 held in the ring, with tready low once the ring is full
 Both seams solved before the seam 0 band arrives               both solutions wait; the bands are taken in order
-Band for the seam other than the expected one                  the expected seam's band counts as skipped (plan, section 5.2)
+Band for the seam other than the expected one                  BAND_SKIPPED, and the block halts until START (plan, section 5.2)
+Band of the other seam and a match beat within a few cycles    the block halts in either order. Count from the later of the
+                                                               handshake of the band's first beat on the view that shows the
+                                                               wrong seam and that of the last output beat of the band before.
+                                                               A match beat taken by the third core_clk cycle after it is taken
+                                                               into its list, which the halt then abandons: the beat's drop and
+                                                               error flags stand, and a list whose tlast beat is so taken is
+                                                               still solved. A beat taken from the fourth cycle on is discarded.
+                                                               BAND_SKIPPED is never set before BAND_DONE of the band before.
+DROP_COUNT read presented with or after a clearing write       returns the count after the clear
 =============================================================  =================================================================
 
 5. Resets

@@ -178,13 +178,17 @@ Bits   Field         Format
 ---------------
 
 After core_rst_n the block is halted. While halted, all three inputs accept
-every beat and discard it, so the neighbors never stall on the block. A write
-of 1 to CTRL.START starts the block. Software writes it in the idle gap
-between frames. From then on the match intake takes the next match beat as the
-first of a seam 0 list, and each pixel input discards beats until the first
-beat of a seam 0 band (tuser[0] = 1 and tuser[1] = 0). START has no effect while
-the block runs. A core_clk reset returns the block to the halted state, so
-the three inputs always restart together at seam 0.
+every beat and discard it, with no error, drop or count, so the neighbors
+never stall on the block. A write of 1 to CTRL.START starts the block.
+Software writes it in the idle gap between frames. From then on the match
+intake takes the next match beat as the first of a seam 0 list, and each pixel
+input discards beats, again with no error or count, until the first beat of a
+seam 0 band (tuser[0] = 1 and tuser[1] = 0). A core_clk reset returns the
+block to the halted state, and so does a band of the seam that is not expected
+(section 5.2), so the three inputs always restart together at seam 0. START is
+ignored until RUNNING reads 0. A START that finds solves still running or
+requested from before a halt takes effect when the last of them ends, and a
+core reset cancels it.
 
 5.2 Seam states
 ---------------
@@ -197,8 +201,8 @@ State    Meaning                                            Left when
 =======  =================================================  =================================================
 IDLE     no solution waits for a band                       first match beat of the seam is taken: INTAKE
 INTAKE   match list being stored                            tlast beat taken: SOLVING
-SOLVING  waiting for or in the solver                       solver done: READY (IDLE if the band was skipped)
-READY    solution stored, band not started                  band starts: WARPING; band skipped: IDLE
+SOLVING  waiting for or in the solver                       solver done: READY
+READY    solution stored, band not started                  band starts: WARPING
 WARPING  band being warped from the seam's solution memory  last output beat of the band sent: IDLE
 =======  =================================================  =================================================
 
@@ -210,15 +214,30 @@ the warp uses it, and the copy into the solution memory never waits. A match
 beat whose tuser[0] differs from the expected seam is stored as the expected
 seam's and flagged as a protocol error.
 
-The warp expects the bands in the same alternating order. A band whose seam is
-not the expected one shows that the expected seam's band was skipped. The
-skipped seam then returns to IDLE (from READY at once, or from SOLVING when its
-solve ends), and BAND_SKIPPED is raised. A skipped seam in INTAKE is handled as
-in SOLVING and returns to IDLE when its solve ends, and a skipped seam in IDLE
-stays there. The band that arrived then waits for its own seam to become
-READY. Every seam sends at least one match beat: a seam without matches is
-sent as one beat of confidence zero with tlast set, and is solved from the
-prior alone.
+The warp expects the bands in the same alternating order, and every seam
+sends one list every frame. A seam without matches is sent as one beat of
+confidence zero with tlast set, and is solved from the prior alone.
+
+A band of the seam that is not expected, on either view, shows that the
+block has lost step with the frames: a band was lost, sent twice or sent
+out of order. The order of the bands alone can't tell a late band from an
+early band of the next frame, so the block does not guess. It raises
+BAND_SKIPPED and halts (section 5.1): RUNNING is cleared, both seams return
+to IDLE, MATCH_SEAM and BAND_SEAM return to seam 0, and the list being taken
+and the beats in both rings are discarded. The warp looks at a new band only
+once the band before it has been sent, so a halt never cuts a band short. A
+solve that is running or requested at the halt ends normally: it stores the
+solution, which becomes the seam's prior, and sets SOLVE_DONE, OUTLIER_COUNT
+and SOLVE_CYCLES, but the seam stays IDLE and no band is warped from it. All
+three inputs then discard every beat until software writes START in the next
+frame gap, and the block is in step again from the frame after it.
+
+The lists carry no frame number either, so a list that is lost or sent
+twice is not detected. The intake then takes the next list as the expected
+seam's and flags each of its beats as a protocol error, as above, and
+the block stays out of step until software restarts it with a core reset.
+Likewise a frame whose two bands are both lost leaves each later band
+warped with the solution of the frame before it, with no flag.
 
 5.3 Match intake
 ----------------
@@ -466,6 +485,15 @@ power at half load by 0.76 mW (2.2%) on the blend alone and by 3.96 mW
 final layout to 63.1% utilization, outside the outline. The figures are
 given in the record Power Recovery in mws_top.
 
+Data cells are LVT and RVT. The repairs may not use SLVT, which they
+otherwise spread over 9% to 43% of the cells. After the routed repairs, the
+cells of paths still within 10 ps of a setup miss at SS take the SLVT master
+of the same footprint, so no cell moves and no wire changes; registers and
+clock gates keep their masters, since the clock leaves were balanced with
+them, and a swap that leaves a path short of the hold margin is taken back
+(``flow/threshold_swap.tcl``). Together with the clock cells (section 13)
+this keeps the SLVT share a few percent.
+
 The three loads are defined on the testbench's activity. Full load is a band
 at one beat a cycle on all three streams. Half load is valid every other cycle
 on all streams. Idle is clocks running with no traffic. Each is standard-cell
@@ -550,8 +578,10 @@ running                                  match_intake, all      the block has be
 seam_state_ready[1:0]                    match_intake, warp     seam is READY
 solve_request, solve_seam                match_intake, solver   a list has ended; solver takes requests in order
 solve_done, solve_done_seam              solver, match_intake   solution stored (pulse)
-band_start, band_skip, band_done,        warp, match_intake     band of band_seam started, expected band skipped, band sent (pulses)
+band_start, band_skip, band_done,        warp, match_intake     band of band_seam started, band of the other seam found (halt), band sent
 band_seam
+band_arrived_a/b, band_seam_a/b,         line_buffer, warp      first beat of the next band taken and its seam; rows for the next fetch
+row_ready_a/b                                                   row written
 sol_read, sol_seam, sol_row[5:0]         warp, solver           read one vertex row of a seam's solution memory
 sol_rdata[47:0]                          solver, warp           vertex i of the row, 2 + i cycles after sol_read (i = 0 to 4)
 sample_valid, sample_position_a/b[67:0]  warp, line_buffer,     lane k in bits 17k+16 to 17k: offset (2:0), ax (8:3), ay (14:9) and
@@ -575,9 +605,11 @@ through a port of its own (list_read, list_write, list_seam, list_index[7:0],
 list_wdata[63:0], and list_rdata[63:0] two cycles after list_read). A list
 word holds the match's tdata bits 52:0, and the solver sets bit 63 of an
 outlier in the residual pass, so the second spread skips it. list_count[8:0]
-gives the number of matches stored in the seam's last list. The solution memories are inside mws_solver. The solver
-touches a seam's solution memory only while that seam is SOLVING, and the warp
-only while it is WARPING, so sol_read needs no arbitration.
+gives the number of matches stored in the seam's last list. The solution
+memories are inside mws_solver. The solver touches a seam's solution memory
+only while that seam is SOLVING, or after a halt until its solve ends, and the
+warp only while the seam is WARPING. A halt stops the warp, and RUNNING stays
+low until every solve has ended, so sol_read needs no arbitration.
 
 12. Metal-Only Changes
 ======================
