@@ -57,10 +57,10 @@ Each pixel input counts its beats: 128 a row and 3840 rows a band. The first
 beat of a band must have tuser[0] = 1 and tuser[1] set to the band's seam, and
 the beat that ends each row must have tlast = 1. tuser[0] and tlast are not
 used to find band and row ends, which come from the count. A first beat
-without tuser[0], a tlast on the wrong beat, a tuser[0] inside a band or
-nonzero bits 127:120 raises PROTOCOL_ERROR, and the beats are used as
-counted. A band of either view whose seam is not the one expected raises
-BAND_SKIPPED and halts the block (plan, section 5.2).
+without tuser[0], a tlast missing on beat 127 or set on another beat, a
+tuser[0] inside a band or nonzero bits 127:120 raises PROTOCOL_ERROR, and the
+beats are used as counted. A band of either view whose seam is not the one
+expected raises BAND_SKIPPED and halts the block (plan, section 5.2).
 
 At full rate both pixel inputs keep tready high through a band. An input
 stops only when its view's ring is full, which happens when the output is
@@ -109,7 +109,8 @@ Offset  Name           Access  Reset       Fields
 0x01C   THRESHOLD      RW      0x0200      bits 15:0 residual threshold, 1/256 pixel
 0x020   MATCH_COUNT    RO      0           bits 8:0 matches stored in the last seam 0 list, 24:16 seam 1
 0x024   OUTLIER_COUNT  RO      0           bits 8:0 outliers of the last seam 0 solve, 24:16 seam 1
-0x028   DROP_COUNT     RW      0           bits 15:0 matches dropped at intake, saturating; a write clears
+0x028   DROP_COUNT     RW      0           bits 15:0 matches dropped at intake, saturating; a write with
+                                           wstrb[0] or wstrb[1] set clears
 0x02C   SOLVE_CYCLES   RO      0           bits 15:0 cycles from the last match beat to solver done, last
                                            solve, saturating
 ======  =============  ======  ==========  ===============================================================
@@ -134,31 +135,45 @@ Release  REVISION  ID
 3.2 STATUS
 ----------
 
-RUNNING is set by START, and cleared by core_rst_n and by the halt that
-raises BAND_SKIPPED. SOLVER_BUSY is high while the solver works on a seam.
-BAND_ACTIVE is high while a band is warped.
-SOLUTION_READY is high for a seam in state READY. PRIOR_VALID is high for a
-seam that has been solved since the last core_rst_n. MATCH_SEAM is the seam
-that the next match list belongs to, and BAND_SEAM the seam that the next band
-is expected from. CORE_IN_RESET is high while the core_clk logic is held in
-reset. While it is high the other STATUS fields read as zero.
+RUNNING is set by START, and cleared by core_rst_n and by the halt that raises
+BAND_SKIPPED. SOLVER_BUSY is high while the solver works on a seam.
+BAND_ACTIVE is high while a band is warped. SOLUTION_READY is high for a seam
+in state READY. PRIOR_VALID is high for a seam that has been solved since the
+last core_rst_n. MATCH_SEAM is the seam of the list being taken or, between
+lists, of the next one, and BAND_SEAM the seam of the band being warped or,
+between bands, of the next one expected. CORE_IN_RESET is high while the
+core_clk logic is held in reset. While it is high the other STATUS fields read
+as zero.
 
 3.3 Interrupt
 -------------
 
 irq is high while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit,
-and is driven from a flop. The events are listed in the following table.
+and is driven from a flop. The events are listed in the following table. Each
+bit is set at a cfg_clk edge. Its latency counts core_clk edges from the edge
+of the handshake or step named, and of the two values the bit takes the one
+that falls on a cfg_clk edge.
 
-==============  ===========================================================================================
-Bit             Set when
-==============  ===========================================================================================
-SOLVE_DONE      a seam's solve ends and its solution is stored
-BAND_DONE       the last output beat of a band is taken by m_pix_tready
-MATCH_DROPPED   a match is dropped at intake (section 2.2)
-PROTOCOL_ERROR  any protocol error of sections 2.1 and 2.2
-BAND_SKIPPED    a band arrives for the other seam than expected, and the block halts (plan, section 5.2)
-CORE_RESET      the core_clk logic enters reset
-==============  ===========================================================================================
+==============  ==========================================================  ===========================================
+Bit             Set when                                                    Latency in core_clk edges
+==============  ==========================================================  ===========================================
+SOLVE_DONE      a seam's solve ends and its solution is stored              2 or 3 after SOLVER_BUSY falls
+BAND_DONE       the last output beat of a band is taken by m_pix_tready     3 or 4 after that beat's handshake
+MATCH_DROPPED   a match is dropped at intake (plan, section 5.3)            3 or 4 after the beat's handshake
+PROTOCOL_ERROR  any protocol error of sections 2.1 and 2.2                  match beat: 3 or 4 after its handshake;
+                                                                            pixel beat: 3 or 4 after the beat enters
+                                                                            its view's write queue, which is the edge
+                                                                            after its handshake, later while the
+                                                                            queue is full
+BAND_SKIPPED    a band of the other seam arrives and the block halts        4 or 5 after the point from which section
+                (plan, section 5.2)                                         4 counts the halt
+CORE_RESET      a core reset begins while the cfg_clk logic runs            the first cfg_clk edge at which
+                                                                            CORE_IN_RESET is 1
+==============  ==========================================================  ===========================================
+
+CORE_RESET is set only by a core reset that begins while the cfg_clk logic
+runs. cfg_rst_n clears it like every IRQ_STATUS bit, so after a cfg_rst_n
+software finds a halted block from STATUS.RUNNING.
 
 4. Concurrent Requests
 ======================
@@ -169,10 +184,19 @@ in the following table.
 =============================================================  =================================================================
 Case                                                           Outcome
 =============================================================  =================================================================
-AXI4-Lite read and write presented in the same cycle           the write is performed first; the read returns the value after it
+AXI4-Lite read and write presented in the same cycle           the write is performed first; the read returns the written
+                                                               register's value after it. A write's effect on STATUS shows in
+                                                               reads presented after the write response, except a START that
+                                                               waits for solves after a halt
 Write of 1 to an IRQ_STATUS bit in the cycle its event occurs  the bit stays set
 DROP_COUNT write in the cycle a match is dropped               the count becomes 1
 SMOOTH, PRIOR or THRESHOLD written during a solve              the solve keeps the values copied at its start
+SMOOTH, PRIOR or THRESHOLD written near the end of a list      the solve copies them at the third core_clk edge after its
+                                                               list's tlast handshake, or at the edge after SOLVER_BUSY falls
+                                                               where the solver is still busy then. A write whose bvalid
+                                                               rises before that edge counts for this solve, a later one for
+                                                               the next. Software can't see the edge, so a write between the
+                                                               tlast beat and the copy may take effect at either solve
 START written while running                                    ignored
 START written after a halt while earlier solves run            RUNNING rises when the last of them ends
 Match list for a seam whose band is READY or WARPING           held by tready until that band has been warped
@@ -212,7 +236,7 @@ Match lists, rings, solver state       cleared; both seams IDLE, both prior-vali
 Solve in progress                      abandoned                                                                            completes with the values copied at its start
 s_axil_awready, wready, arready,       unaffected                                                                           low until release
 bvalid, rvalid
-irq                                    unaffected (CORE_RESET is set)                                                       low until an enabled event occurs
+irq                                    unaffected (CORE_RESET, section 3.3)                                                 low until an enabled event occurs
 CTRL, IRQ_STATUS, IRQ_ENABLE, SMOOTH,  unaffected, except IRQ_STATUS.CORE_RESET                                             reset values
 PRIOR, THRESHOLD
 STATUS, MATCH_COUNT, OUTLIER_COUNT,    reset values                                                                         unaffected
