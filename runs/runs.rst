@@ -67,6 +67,14 @@ Run  Date        Record                          Stage reached        Setup WNS 
 45   2026-12-24  Clock Distribution, sec. 3      final, GDS           +4.7 ps    0           +11.5 ps   0         0      45,369 um2
 46   2026-12-24  Clock Distribution, sec. 3      final, sign-off      +4.5 ps    0           +11.4 ps   0         0      45,369 um2
 47   2026-12-24  Clock Distribution, sec. 4      trial ECO, sign-off  +5.4 ps    0           +11.4 ps   0         0      45,369 um2
+48   2026-12-24  Loss of Step, sec. 2            final, GDS           +4.7 ps    0           +11.5 ps   0         0      45,369 um2
+49   2026-12-24  Loss of Step, sec. 2            final, GDS           +0.7 ps    0           +14.1 ps   0         0      not kept
+50   2026-12-24  Loss of Step, sec. 2            final, GDS           +17.6 ps   0           +13.8 ps   0         0      45,557 um2
+51   2026-12-24  Loss of Step, sec. 2            final, GDS           -18.6 ps   -209.9 ps   +14.0 ps   0         0      not kept
+52   2026-12-24  Loss of Step, sec. 2            final, GDS           +6.0 ps    0           +9.2 ps    0         0      not kept
+53   2026-12-24  Loss of Step, sec. 2            final, GDS           +5.9 ps    0           +14.0 ps   0         0      45,620 um2
+54   2026-12-24  Loss of Step, sec. 3            sign-off, partial    +6.0 ps    0           +14.0 ps   0         0      45,620 um2
+55   2026-12-24  Loss of Step, sec. 3            sign-off, unended    +6.0 ps    0           +14.0 ps   0         0      45,620 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -134,3 +142,16 @@ corners in both modes. Run 47 is the trial metal-only ECO on run 45, whose sign-
 only its frozen check, on a spare flop's name that the configuration still
 gave as release 1.2's; the frozen check alone was run again with the
 chosen flop's name.
+
+Runs 48 to 55 are recorded in Loss of Step and the DROP_COUNT Read in
+mws_top. Run 48 rebuilds run 45 on this machine with equal figures, and
+run 50 rebuilds release 1.2's layout as the reference of the view
+comparison. Runs 49 and 51 to 53 lay out the RTL with the halt on a band
+of the unexpected seam and the DROP_COUNT read mend: run 49 with view A's
+seam compared alone, run 51 with both views' and every stage at 4 threads,
+and runs 52 and 53 from the clock tree at the Makefile's thread counts with
+the ECO stage's SLVT swap. Run 53 is the layout of the candidate. Run 54 is
+a sign-off run of the logic, timing and layout groups on it, stopped after
+the slack check to make room for run 55, the whole sign-off run with
+``--record``, whose last checks had not ended when this table was written. From run 48 on, the area leaves out the tap cells as well as
+the fillers.
