@@ -111,26 +111,27 @@ core_clk runs from its pin on a trunk along the strip to a tap in each
 region, and each region's tree grows from its tap; cfg_clk runs through a
 line of the trunk's rule out and back before its own tree (Mesh-Warp Seam
 Stitcher plan, section 13). ``make clock-report`` gives their arrivals from
-the clock pins on the final layout of run 45, each the mean of the early
+the clock pins on the final layout of run 53, each the mean of the early
 and late arrival, in the following table.
 
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 Clock     Corner  Sinks        Least   Mean         Most    Spread       Port skew
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
-core_clk  SS      19,015 regs  389.9   410.7 ps     425.2   35.3 ps      16.0 ps
-core_clk  SS      19 SRAMs     384.0   406.8 ps     431.8   47.8 ps
-core_clk  FF      19,015 regs  248.8   281.6 ps     306.1   57.3 ps      27.3 ps
-core_clk  FF      19 SRAMs     258.1   278.8 ps     286.5   28.4 ps
-cfg_clk   SS      151 regs     406.6   416.3 ps     419.0   12.5 ps      2.4 ps
-cfg_clk   FF      151 regs     283.9   290.0 ps     291.5   7.7 ps       1.4 ps
+core_clk  SS      19,017 regs  388.6   412.0 ps     441.1   52.5 ps      17.9 ps
+core_clk  SS      19 SRAMs     374.2   400.2 ps     428.5   54.3 ps
+core_clk  FF      19,017 regs  246.4   282.7 ps     309.0   62.7 ps      31.7 ps
+core_clk  FF      19 SRAMs     247.6   278.3 ps     297.9   50.2 ps
+cfg_clk   SS      151 regs     412.3   422.8 ps     424.0   11.7 ps      2.2 ps
+cfg_clk   FF      151 regs     287.1   293.6 ps     295.3   8.2 ps       1.6 ps
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 
 Port skew is the sign-off clocks check's figure: the greatest distance of a
 register on a port path from the mean arrival of its clock (at most 37.0 ps
 for core_clk and 74.1 ps for cfg_clk), over 488 port registers of core_clk
-and 83 of cfg_clk. The sign-off command's mean arrivals at SS, TT and FF
-are 410.7, 326.9 and 281.7 ps for core_clk and 416.5, 334.8 and 290.1 ps
-for cfg_clk. The 184 spare flops have their clock pins tied and are sinks
+and 83 of cfg_clk, in sign-off run 55. The sign-off command's mean
+arrivals at SS, TT and FF are 412.0, 328.1 and 282.7 ps for core_clk and
+423.1, 339.8 and 293.7 ps for cfg_clk. The core_clk spread at SS misses
+the plan's 51.4 ps by 1.1 ps (``signoff/pending``). The 184 spare flops have their clock pins tied and are sinks
 of neither tree (section 14). The chip's clock tree must deliver both
 clocks to the block's pins aligned; the block's own insertion delay is
 inside its timing views.

@@ -115,9 +115,9 @@ match intake's list_rdata leaf (388.6 ps) and the solver's operand leaves
 
 Run 54 ran the logic, timing and layout groups of the sign-off command on
 run 53 and was stopped after its slack check, which passed. Run 55 is the
-whole run, ``signoff run signoff/mws_top.toml -j 8 --record``, started at
-20:50 beside the power simulations and a CI trial. Its checks passed as
-listed below; the figures are from its reports.
+whole run, ``signoff run signoff/mws_top.toml -j 8 --record``, which took
+115 minutes beside the power simulations and a CI trial and ended in
+SIGNOFF PASS with 28 checks. Its lines and figures are given below.
 
 ::
 
@@ -127,14 +127,14 @@ listed below; the figures are from its reports.
    PASS  gatesim      18 of 18 items passed
    PASS  mutants      2 of 2 items passed
    PASS  electrical, parasitics, slack (36 of 36), corners, macros, drc, power
+   PASS  ir, exceptions, constrained (19 of 19), clocks (16 of 16), sdc (21 of 21)
+   SIGNOFF PASS mws_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    func  setup +6.0 ps at SS, hold +14.0 ps at FF; shift setup +2,173 ps, hold +14.0 ps
+   port skew core_clk 17.9 ps at SS, 31.7 ps at FF (37.0 allowed); IR drop 0.66%; power 119.3 mW
 
-When the session ended, its constraint audits (one single-threaded timer
-session for each mode, over 40 minutes each beside the other runs) and the
-checks after them had not ended, so run 55 has no verdict yet and wrote no
-row to ``runs/signoff.csv``. The layout is that of run 54 and of the CI
-trial at commit 1b40ddb, whose flow in a fresh clone wrote the same DEF
-byte for byte.
+Its figures stand in ``runs/signoff.csv``. The layout is that of run 54 and
+of the CI trial at commit 1b40ddb, whose flow in a fresh clone wrote the
+same DEF byte for byte.
 
 Four mutants survived the mutation check, which still passed its bars. Two
 are the known ones (the warp's setup count bit and the view B line
