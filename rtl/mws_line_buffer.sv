@@ -126,13 +126,15 @@ module mws_line_buffer (
   end
 
   // The block halts when running falls. The queue and the ring are then
-  // emptied, and the port waits for a seam 0 band again.
+  // emptied, and the port waits for a band start again.
   always_ff @(posedge core_clk) begin
     halt <= running_local & ~running;
   end
 
-  // After START every beat is dropped until the first beat of a seam 0 band
-  assign start_beat = running_local & (port_user == 2'b01);
+  // After START every beat is dropped until the first beat of a band. A
+  // seam 1 band taken there is reported like any other, so the warp sees
+  // the lost seam 0 band and halts the block.
+  assign start_beat = running_local & port_user[0];
   assign kept       = synced | start_beat;
   assign queue_room = queue_used != QUEUE_SLOTS[2:0];
   assign push       = port_valid & kept & queue_room;
