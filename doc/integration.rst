@@ -323,7 +323,9 @@ their beats are discarded until START. After a core_rst_n alone, CORE_RESET
 is set in IRQ_STATUS, and step 3 must be repeated.
 
 BAND_SKIPPED means that a band of the other seam arrived, because a band was
-lost, sent twice or sent out of order. The block has then halted as after a
+lost, sent twice or sent out of order. The first band after START counts
+like any other, so a seam 0 band lost in the frame after START is reported
+at its seam 1 band. The block has then halted as after a
 core reset, but keeps its registers, counters and priors, and discards every
 beat until START. Software clears the bit and repeats step 3 in the next
 frame gap. The frame in which the loss was seen has no output from that

@@ -59,8 +59,11 @@ the beat that ends each row must have tlast = 1. tuser[0] and tlast are not
 used to find band and row ends, which come from the count. A first beat
 without tuser[0], a tlast missing on beat 127 or set on another beat, a
 tuser[0] inside a band or nonzero bits 127:120 raises PROTOCOL_ERROR, and the
-beats are used as counted. A band of either view whose seam is not the one
-expected raises BAND_SKIPPED and halts the block (plan, section 5.2).
+beats are used as counted. After START each input discards beats, with no
+error or count, up to its first beat with tuser[0] = 1, which starts its
+first band. Seam 0 is expected there. A band of either view whose seam is
+not the one expected, the first band after START included, raises
+BAND_SKIPPED and halts the block (plan, section 5.2).
 
 At full rate both pixel inputs keep tready high through a band. An input
 stops only when its view's ring is full, which happens when the output is
@@ -202,10 +205,13 @@ START written after a halt while earlier solves run            RUNNING rises whe
 Match list for a seam whose band is READY or WARPING           held by tready until that band has been warped
 Band that arrives before its seam's solve ends                 held in the ring, with tready low once the ring is full
 Both seams solved before the seam 0 band arrives               both solutions wait; the bands are taken in order
-Band for the seam other than the expected one                  BAND_SKIPPED, and the block halts until START (plan, section 5.2)
+Band for the seam other than the expected one                  BAND_SKIPPED, and the block halts until START (plan, section 5.2).
+                                                               A seam 1 band as the first band after START is one of them
 Band of the other seam and a match beat within a few cycles    the block halts in either order. Count from the later of the
                                                                handshake of the band's first beat on the view that shows the
-                                                               wrong seam and that of the last output beat of the band before.
+                                                               wrong seam and that of the last output beat of the band before,
+                                                               or from the first alone where no band has been warped since
+                                                               START.
                                                                A match beat taken by the third core_clk cycle after it is taken
                                                                into its list, which the halt then abandons: the beat's drop and
                                                                error flags stand, and a list whose tlast beat is so taken is

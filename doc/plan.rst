@@ -183,8 +183,9 @@ never stall on the block. A write of 1 to CTRL.START starts the block.
 Software writes it in the idle gap between frames. From then on the match
 intake takes the next match beat as the first of a seam 0 list, and each pixel
 input discards beats, again with no error or count, until the first beat of a
-seam 0 band (tuser[0] = 1 and tuser[1] = 0). A core_clk reset returns the
-block to the halted state, and so does a band of the seam that is not expected
+band (tuser[0] = 1). That band is expected to be of seam 0, so a seam 1 band
+there, on either view, is a band of the unexpected seam (section 5.2). A
+core_clk reset returns the block to the halted state, and so does a band of the seam that is not expected
 (section 5.2), so the three inputs always restart together at seam 0. START is
 ignored until RUNNING reads 0. A START that finds solves still running or
 requested from before a halt takes effect when the last of them ends, and a
@@ -220,7 +221,9 @@ confidence zero with tlast set, and is solved from the prior alone.
 
 A band of the seam that is not expected, on either view, shows that the
 block has lost step with the frames: a band was lost, sent twice or sent
-out of order. The order of the bands alone can't tell a late band from an
+out of order. This holds for the first band after START as for any other,
+so a seam 0 band lost in the frame in which the block starts is seen at
+the seam 1 band that follows. The order of the bands alone can't tell a late band from an
 early band of the next frame, so the block does not guess. It raises
 BAND_SKIPPED and halts (section 5.1): RUNNING is cleared, both seams return
 to IDLE, MATCH_SEAM and BAND_SEAM return to seam 0, and the list being taken
