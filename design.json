@@ -58,7 +58,8 @@
       "+test=cfg_reset",
       "+test=edges",
       "+test=sequence",
-      "+test=start_reset"
+      "+test=start_reset",
+      "+test=first_band"
     ]
   },
   "spec": "doc/plan.rst",

@@ -22,6 +22,11 @@
 #   band S frame F rows R view B band T frame G
 #                                as band S frame F rows R on view A, while
 #                                view B sends band T of frame G
+#   band S frame F rows R view A
+#                                as band S frame F rows R, on view A alone
+#   tail of band S frame F row R from beat B
+#                                send beats B to 127 of row R on both pixel
+#                                inputs, none with tuser[0]
 #   skip band S frame F          the band is not sent
 #   list S frame F beats N discarded
 #                                send the next N beats to the halted block
@@ -428,6 +433,69 @@ def cfg_reset_case():
     return steps, {}
 
 
+FIRST_BAND_FIELDS = (
+    Field(-320, 192, (1024, 160), 384, -256, (256, 64), (896, 128)),
+    Field(448, -192, (1280, 128), -256, 320, (256, 64), (1152, 96)),
+)
+FIRST_BAND_FRAMES = 4
+FIRST_BAND_SHIFT = 128
+
+# Rows that view A sends of its seam 1 band after the halt of case B. A block
+# that misses the halt still takes them into its ring, so the run goes on
+# to its output checks.
+VIEW_A_ROWS = 2
+
+# Beats of the halted band that still arrive after START, none with tuser[0]
+TAIL_ROW = HALT_ROWS
+TAIL_BEAT = 64
+
+
+def first_band_case():
+    random = Random(0xF1B5)
+    lists = {}
+    for frame in range(FIRST_BAND_FRAMES):
+        for seam in range(2):
+            field = FIRST_BAND_FIELDS[seam].moved(FIRST_BAND_SHIFT * frame)
+            lists[seam, frame], _ = field_matches(random, field, random.between(20, 100), 2)
+
+    def send(seam, frame):
+        return ("list", seam, frame, beats(lists[seam, frame], seam))
+
+    steps = [
+        ("regs", 0x0100, 0x0010, 0x0200),
+        ("comment", "case A: frame 0 loses its seam 0 band on both views, and its seam 1 band"),
+        ("comment", "halts the block"),
+        ("start",),
+        send(0, 0),
+        send(1, 0),
+        ("wait", (0, 1)),
+        ("skip", 0, 0),
+        ("cut", 1, 0, HALT_ROWS),
+        ("start",),
+        ("comment", "the tail of a row of the halted band arrives after START and is discarded"),
+        ("tail", 1, 0, TAIL_ROW, TAIL_BEAT),
+        ("comment", "frame 1 is solved from the frame 0 solutions"),
+        send(0, 1),
+        send(1, 1),
+        ("band", 0, 1),
+        ("comment", "a core reset ends case A, so case B starts from zero priors"),
+        ("core_reset", 0, 1, ROWS_CHECKED, 0),
+        ("comment", "case B: view B alone loses the seam 0 band of frame 2 and sends its seam 1"),
+        ("comment", "band, which halts the block. View A sends both bands."),
+        ("start",),
+        send(0, 2),
+        send(1, 2),
+        ("wait", (0, 1)),
+        ("split", 0, 2, 1, 2, HALT_ROWS),
+        ("alone", 1, 2, VIEW_A_ROWS),
+        ("start",),
+        send(0, 3),
+        send(1, 3),
+        ("band", 0, 3, ROWS_CHECKED),
+    ]
+    return steps, {"lists": lists}
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "edges": edges_case,
@@ -435,6 +503,7 @@ CASE_BUILDERS = {
     "core_reset": core_reset_case,
     "cfg_reset": cfg_reset_case,
     "halt": halt_case,
+    "first_band": first_band_case,
 }
 
 # ---------------------------------------------------------------------------
@@ -462,6 +531,10 @@ def script_line(step):
     if kind == "split":
         return "band %d frame %d rows %d view B band %d frame %d" % (step[1], step[2], step[5],
                                                                   step[3], step[4])
+    if kind == "alone":
+        return "band %d frame %d rows %d view A" % step[1:]
+    if kind == "tail":
+        return "tail of band %d frame %d row %d from beat %d" % step[1:]
     if kind == "lost":
         return "list %d frame %d beats %d discarded" % (step[1], step[2], len(step[3]))
     if kind == "write":
@@ -514,6 +587,12 @@ def run_case(steps):
             bands_before = len(stitcher.bands)
             stitcher.band(step[1], step[2], seam_b=step[3])
             assert not stitcher.running and len(stitcher.bands) == bands_before
+        elif kind == "alone":
+            bands_before = len(stitcher.bands)
+            stitcher.band(step[1], step[2])
+            assert not stitcher.running and len(stitcher.bands) == bands_before
+        elif kind == "tail":
+            assert stitcher.running and not stitcher.pending_bands
         elif kind == "lost":
             solves_before = len(stitcher.solves)
             for tdata, tlast, tuser in step[3]:
@@ -720,6 +799,30 @@ def check_halt(stitcher, extra):
         assert not np.array_equal(zero_prior, record.result.solution)
 
 
+def check_first_band(stitcher, extra):
+    solves = stitcher.solves
+    lists = extra["lists"]
+    assert stitcher.band_skipped == 2
+    assert [(band.seam, band.frame) for band in stitcher.bands] == [(0, 1), (0, 3)]
+    assert [record.seam for record in solves] == [0, 1] * FIRST_BAND_FRAMES
+    assert all(20 <= len(matches) <= 100 for matches in lists.values())
+
+    # Frame 1 starts from the frame 0 solutions across the halt. The core
+    # reset between the cases clears them, so frame 2 starts from zero.
+    for index in (2, 3):
+        assert np.array_equal(solves[index].result.prior, solves[index - 2].result.solution)
+    assert not solves[4].result.prior.any() and not solves[5].result.prior.any()
+    for index in (6, 7):
+        assert np.array_equal(solves[index].result.prior, solves[index - 2].result.solution)
+
+    # The checked rows of each band tell its solution from that of the frame
+    # before, and from a solve of its list from a zero prior
+    for band, earlier in zip(stitcher.bands, (solves[0], solves[4])):
+        zero_prior = solved_again(stitcher, lists[0, band.frame], model.zero_grid())
+        for grid in (earlier.result.solution, zero_prior):
+            assert differing_rows(band, grid, ROWS_CHECKED) > ROWS_CHECKED // 2
+
+
 def check_case(name, stitcher, extra):
     solves = stitcher.solves
     if name == "edges":
@@ -739,6 +842,8 @@ def check_case(name, stitcher, extra):
         assert np.array_equal(solves[3].result.solution, solves[1].result.solution)
     if name == "halt":
         check_halt(stitcher, extra)
+    if name == "first_band":
+        check_first_band(stitcher, extra)
     if name == "cfg_reset":
         assert solves[0].result.smooth == 0x0100
         assert solves[1].result.smooth == 0x0800

@@ -351,7 +351,6 @@ class Stitcher:
         self.solution = [zero_grid(), zero_grid()]
         self.match_seam = 0
         self.band_seam = 0
-        self.band_sync = True
         self.list_matches = []
         self.list_dropped = 0
         self.drop_count = 0
@@ -372,7 +371,6 @@ class Stitcher:
         self.running = True
         self.match_seam = 0
         self.band_seam = 0
-        self.band_sync = True
 
     # Solves run at once here, so none is still running at a halt, and every
     # solution stored before it stays as the prior of its seam.
@@ -396,16 +394,13 @@ class Stitcher:
         self.advance()
 
     # seam_b is the seam of the band that view B sends at the same time, where
-    # it differs from view A's
+    # it differs from view A's. After START each view takes the first band
+    # start of either seam, so a seam 1 band there, on one view or both,
+    # halts the block in try_band like any band of the unexpected seam.
     def band(self, seam, frame, seam_b=None):
         if not self.running:
             return
         seam_b = seam if seam_b is None else seam_b
-        if self.band_sync:
-            assert seam_b == seam, "views out of step at START are not modeled"
-            if seam != 0:
-                return
-            self.band_sync = False
         self.pending_bands.append((seam, frame, seam_b))
         self.advance()
 

@@ -250,9 +250,14 @@ def check_sequencing():
         stitcher.band(0, 0)
         assert not stitcher.solves and not warped
 
-        # a seam 1 band right after START is discarded
+        # a seam 1 band right after START halts the block
         stitcher.start()
         stitcher.band(1, 0)
+        assert stitcher.band_skipped == 1 and not stitcher.running
+        stitcher.match_beat(one, True, 0)
+        assert not stitcher.solves and not warped
+
+        stitcher.start()
         stitcher.match_beat(one, True, 0)
         stitcher.match_beat(one, True, 1)
         assert len(stitcher.solves) == 2 and not warped
@@ -266,7 +271,7 @@ def check_sequencing():
         # seam 0 band again while seam 1 is expected: the block halts
         stitcher.match_beat(one, False, 1)
         stitcher.band(0, 1)
-        assert stitcher.band_skipped == 1 and not stitcher.running
+        assert stitcher.band_skipped == 2 and not stitcher.running
         assert stitcher.state == [model.IDLE, model.IDLE]
         assert (stitcher.match_seam, stitcher.band_seam) == (0, 0)
         assert not stitcher.pending_beats and not stitcher.pending_bands
@@ -277,10 +282,14 @@ def check_sequencing():
         stitcher.band(0, 1)
         assert len(stitcher.solves) == 3 and len(warped) == 1
 
-        # after START a seam 1 band is discarded, and the next list is seam
-        # 0's, solved from the solution stored before the halt
+        # after START a seam 1 band halts the block again, and after the next
+        # START the list is seam 0's, solved from the solution stored before
+        # the first halt
         stitcher.start()
         stitcher.band(1, 2)
+        assert stitcher.band_skipped == 3 and not stitcher.running
+        assert len(stitcher.solves) == 3 and len(warped) == 1
+        stitcher.start()
         stitcher.match_beat(one, True, 0)
         assert stitcher.solves[3].seam == 0
         assert np.array_equal(stitcher.solves[3].result.prior, stitcher.solves[2].result.solution)
@@ -295,7 +304,7 @@ def check_sequencing():
         stitcher.match_beat(one, True, 1)
         assert stitcher.state == [model.READY, model.READY] and stitcher.band_seam == 0
         stitcher.band(1, 3)
-        assert stitcher.band_skipped == 2 and not stitcher.running
+        assert stitcher.band_skipped == 4 and not stitcher.running
         assert stitcher.state == [model.IDLE, model.IDLE]
         stitcher.band(0, 3)
         assert [w[:2] for w in warped] == [(0, 0), (0, 2), (1, 2)]
@@ -308,7 +317,7 @@ def check_sequencing():
         stitcher.match_beat(one, True, 1)
         assert stitcher.state[1] == model.READY and stitcher.band_seam == 1
         stitcher.band(1, 4, seam_b=0)
-        assert stitcher.band_skipped == 3 and not stitcher.running
+        assert stitcher.band_skipped == 5 and not stitcher.running
         assert stitcher.state == [model.IDLE, model.IDLE] and stitcher.band_seam == 0
         assert [w[:2] for w in warped] == [(0, 0), (0, 2), (1, 2), (0, 4)]
 
@@ -319,6 +328,71 @@ def check_sequencing():
         assert not stitcher.solves[-1].result.prior.any()
     finally:
         model.warp_band = saved
+
+
+def frame_lists(stitcher, frame):
+    # dx differs from frame to frame, so each frame has a solution of its own
+    for seam in range(2):
+        match = model.Match(10 + 200 * seam, 40, 64 * (frame + 1), 0, 255)
+        stitcher.match_beat(model.encode_match(match), True, seam)
+
+
+def expect_halted(stitcher, skipped):
+    assert stitcher.band_skipped == skipped and not stitcher.running
+    assert stitcher.state == [model.IDLE, model.IDLE]
+    assert (stitcher.match_seam, stitcher.band_seam) == (0, 0)
+    assert not stitcher.pending_beats and not stitcher.pending_bands
+    assert stitcher.prior_valid == [True, True]
+
+
+def check_restart_paths(lose):
+    warped = []
+    saved = model.warp_band
+    model.warp_band = lambda grid, frame, seam: warped.append((seam, frame, grid.copy())) or \
+        model.BandResult(seam, frame, None, None, None, None)
+    try:
+        stitcher = model.Stitcher()
+        stitcher.start()
+        frame_lists(stitcher, 0)
+        assert stitcher.state == [model.READY, model.READY]
+        lose(stitcher)
+        expect_halted(stitcher, 1)
+        assert not warped and len(stitcher.solves) == 2
+
+        # halted: the rest of frame 0 is discarded
+        stitcher.band(1, 0)
+        stitcher.match_beat(model.encode_match(model.Match(0, 0, 0, 0, 0)), True, 0)
+        assert not warped and len(stitcher.solves) == 2
+
+        # START in the gap: frame 1 is solved from the frame 0 solutions and
+        # each band is warped with the solution of its own frame
+        stitcher.start()
+        frame_lists(stitcher, 1)
+        solves = stitcher.solves
+        assert [record.seam for record in solves] == [0, 1, 0, 1]
+        assert np.array_equal(solves[2].result.prior, solves[0].result.solution)
+        assert np.array_equal(solves[3].result.prior, solves[1].result.solution)
+        assert not np.array_equal(solves[2].result.solution, solves[0].result.solution)
+        stitcher.band(0, 1)
+        stitcher.band(1, 1)
+        assert [w[:2] for w in warped] == [(0, 1), (1, 1)]
+        assert np.array_equal(warped[0][2], solves[2].result.solution)
+        assert np.array_equal(warped[1][2], solves[3].result.solution)
+        assert stitcher.running and stitcher.band_skipped == 1
+    finally:
+        model.warp_band = saved
+
+
+# The seam 0 band of the first frame after START is lost on both views, and
+# the seam 1 band that follows halts the block
+def check_first_band_lost():
+    check_restart_paths(lambda stitcher: stitcher.band(1, 0))
+
+
+# View B alone loses that band, with view A on seam 0, and the other way round
+def check_first_band_lost_on_one_view():
+    check_restart_paths(lambda stitcher: stitcher.band(0, 0, seam_b=1))
+    check_restart_paths(lambda stitcher: stitcher.band(1, 0, seam_b=0))
 
 
 CHECKS = [
@@ -332,6 +406,8 @@ CHECKS = [
     check_half_rounding,
     check_sweep_clamp,
     check_sequencing,
+    check_first_band_lost,
+    check_first_band_lost_on_one_view,
 ]
 
 

@@ -1301,18 +1301,25 @@ module mws_tb;
   endtask
 
   // Reads IRQ_STATUS until BAND_SKIPPED is set, then the halted state. No
-  // other event may stand beside it, except those in allowed.
-  task automatic wait_halt(input string band, input logic [31:0] status, input logic [31:0] allowed);
+  // other event may stand beside it, except those in allowed. With
+  // stop_on_miss clear, a missing halt fails the run without ending it.
+  task automatic wait_halt(input string band, input logic [31:0] status, input logic [31:0] allowed,
+                           input bit stop_on_miss = 1'b1);
     logic [31:0] events;
     int          first;
     first  = cycle;
     events = '0;
     while (events[4] !== 1'b1) begin
-      if (cycle > first + CUT_ROWS * BEATS_PER_ROW)
-        report_hang($sformatf("waiting for BAND_SKIPPED at %s", band));
+      if (cycle > first + CUT_ROWS * BEATS_PER_ROW) begin
+        if (stop_on_miss)
+          report_hang($sformatf("waiting for BAND_SKIPPED at %s", band));
+        fail($sformatf("BAND_SKIPPED not set within %0d cycles of %s", CUT_ROWS * BEATS_PER_ROW, band));
+        break;
+      end
       axil_read(REG_IRQ_STATUS, events);
     end
-    $display("BAND_SKIPPED read %0d cycles after %s started", cycle - first, band);
+    if (events[4] === 1'b1)
+      $display("BAND_SKIPPED read %0d cycles after %s started", cycle - first, band);
     if ((events & ~allowed) != IRQ_BAND_SKIPPED)
       fail($sformatf("IRQ_STATUS 0x%08h at the halt on %s", events, band));
     wait_cycles(16);
@@ -1320,10 +1327,12 @@ module mws_tb;
   endtask
 
   task automatic restart_after_halt(input string band, input logic [31:0] events);
+    logic [31:0] enable;
     expect_register($sformatf("IRQ_STATUS before START, after the halt on %s", band), REG_IRQ_STATUS,
                     IRQ_BAND_SKIPPED | events);
-    if (irq !== 1'b0)
-      fail("irq high while halted, with only SOLVE_DONE enabled");
+    axil_read(REG_IRQ_ENABLE, enable);
+    if (irq !== |((IRQ_BAND_SKIPPED | events) & enable))
+      fail($sformatf("irq %b while halted, with IRQ_ENABLE 0x%08h", irq, enable));
     expect_register($sformatf("STATUS before START, after the halt on %s", band), REG_STATUS,
                     STATUS_HALTED);
     inputs_open  = 1'b0;
@@ -2132,6 +2141,134 @@ module mws_tb;
   endtask
 
   // ===========================================================================
+  // First band after START
+  // ===========================================================================
+
+  localparam logic [31:0] IRQ_ALL        = 32'h3F;
+  localparam logic [31:0] IRQ_STEP_FAULT = IRQ_MATCH_DROPPED | IRQ_PROTOCOL_ERROR | IRQ_BAND_SKIPPED;
+
+  // Rows that view A sends of its seam 1 band in case B, few enough for a
+  // block that misses the halt to take them, and the first beat of the tail
+  // of the halted band that arrives after START in case A
+  localparam int VIEW_A_ROWS = 2;
+  localparam int TAIL_BEAT   = 64;
+
+  // Both lists of a frame go out in the background. A list held on tready
+  // fails the run without ending it, so that the output is still checked.
+  task automatic offer_frame_lists(input int frame, input int limit);
+    match_busy = 1'b1;
+    fork
+      begin
+        send_list(0);
+        send_list(1);
+      end
+    join_none
+    for (int waited = 0; match_busy; waited++) begin
+      if (waited == limit) begin
+        fail($sformatf("frame %0d lists not taken within %0d cycles after START", frame, limit));
+        break;
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic drive_tail(input int view, input int frame, input int seam, input int row);
+    pixel_busy[view] = 1'b1;
+    for (int beat = TAIL_BEAT; beat < BEATS_PER_ROW; beat++)
+      offer_pixel_beat(view, pixel_beat(frame, seam, view, row, beat), beat == BEATS_PER_ROW - 1,
+                       {seam[0], 1'b0});
+    pix_valid[view]  = 1'b0;
+    pixel_busy[view] = 1'b0;
+  endtask
+
+  task automatic start_frame(input int first_solve);
+    int solve_cycles;
+    start_block();
+    send_list(0);
+    send_list(1);
+    wait_solve(0, first_solve, solve_cycles);
+    wait_solve(1, first_solve + 1, solve_cycles);
+    expect_register("STATUS with both seams ready", REG_STATUS, STATUS_READY_BOTH);
+  endtask
+
+  task automatic expect_in_step(input string band);
+    logic [31:0] events;
+    axil_read(REG_IRQ_STATUS, events);
+    if ((events & IRQ_STEP_FAULT) != 0)
+      fail($sformatf("IRQ_STATUS 0x%08h after %s", events, band));
+  endtask
+
+  task automatic run_first_band();
+    load_case("first_band");
+    band_seam[0] = 0;
+    band_seam[1] = 0;
+    power_up();
+    write_case_registers();
+    axil_write(REG_IRQ_ENABLE, IRQ_ALL);
+
+    // Case A: frame 0 loses its seam 0 band on both views, and its seam 1
+    // band halts the block
+    start_frame(0);
+    output_quiet = 1'b1;
+    start_bands(0, 1, HALT_ROWS, 0, 0, 0);
+    wait_halt("band 1 of frame 0", STATUS_HALTED, 32'h0, 1'b0);
+    inputs_open = 1'b1;
+    wait_bands_sent("band 1 of frame 0 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
+    restart_after_halt("band 1 of frame 0", 32'h0);
+
+    // Beats without tuser[0] ahead of the first band start are discarded
+    // with no flag
+    fork
+      drive_tail(0, 0, 1, HALT_ROWS);
+      drive_tail(1, 0, 1, HALT_ROWS);
+    join
+    wait_cycles(16);
+    expect_register("IRQ_STATUS after the tail of band 1 of frame 0", REG_IRQ_STATUS, 32'h0);
+    expect_register("STATUS after the tail of band 1 of frame 0", REG_STATUS,
+                    STATUS_RUNNING | STATUS_PRIOR_BOTH);
+
+    // Frame 1 is solved from the frame 0 solutions. A core reset after the
+    // checked rows of its seam 0 band ends case A.
+    offer_frame_lists(1, 1000);
+    start_bands(1, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_rows(ROWS_CHECKED);
+    pulse_core_reset(32);
+    wait_cycles(12);
+    pixel_stop[0] = 1'b1;
+    pixel_stop[1] = 1'b1;
+    wait_bands_sent("band 0 of frame 1 after the core reset", 1000);
+    wait_list_taken(2000, "frame 1 lists after the core reset");
+    reset_watch = 1'b0;
+    output_resume_at_band(1);
+    expect_in_step("band 0 of frame 1");
+    axil_write(REG_IRQ_STATUS, IRQ_ALL);
+    expect_register("IRQ_STATUS after the core reset", REG_IRQ_STATUS, 32'h0);
+    expect_register("STATUS after the core reset", REG_STATUS, 32'h0);
+
+    // Case B: view B alone loses the seam 0 band of frame 2 and sends its
+    // seam 1 band. View A sends both bands.
+    start_frame(4);
+    output_quiet  = 1'b1;
+    pixel_stop[0] = 1'b0;
+    pixel_stop[1] = 1'b0;
+    fork
+      drive_bands(0, 2, 0, HALT_ROWS, 2, 1, VIEW_A_ROWS);
+      drive_bands(1, 2, 1, HALT_ROWS, 0, 0, 0);
+    join_none
+    wait_halt("view B band 1 of frame 2", STATUS_HALTED, 32'h0, 1'b0);
+    inputs_open = 1'b1;
+    wait_bands_sent("bands of frame 2 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
+    restart_after_halt("view B band 1 of frame 2", 32'h0);
+
+    // Frame 3 is solved from the frame 2 solutions
+    offer_frame_lists(3, 1000);
+    output_stop_row = ROWS_PER_BAND + ROWS_CHECKED;
+    start_bands(3, 0, ROWS_PER_BAND, 0, 0, 0);
+    wait_rows(ROWS_PER_BAND + ROWS_CHECKED);
+    expect_in_step("band 0 of frame 3");
+  endtask
+
+  // ===========================================================================
   // START around the release of a core reset
   // ===========================================================================
 
@@ -2262,6 +2399,7 @@ module mws_tb;
       "edges":        limit_cycles = 750_000;
       "sequence":     limit_cycles = 1_300_000;
       "cfg_reset":    limit_cycles = 750_000;
+      "first_band":   limit_cycles = 500_000;
       default:        limit_cycles = 300_000;
     endcase
 
@@ -2285,6 +2423,7 @@ module mws_tb;
       "edges":        run_edges();
       "sequence":     run_sequence();
       "start_reset":  run_start_reset();
+      "first_band":   run_first_band();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();

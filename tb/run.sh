@@ -12,7 +12,8 @@ cd "$(dirname "$0")/.."
 build=build/bench
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload half idle backpressure core_reset cfg_reset edges sequence start_reset)
+  runs=(workload half idle backpressure core_reset cfg_reset edges sequence start_reset
+        first_band)
 fi
 period_ns=0.7407
 
