@@ -437,7 +437,7 @@ FIRST_BAND_FIELDS = (
     Field(-320, 192, (1024, 160), 384, -256, (256, 64), (896, 128)),
     Field(448, -192, (1280, 128), -256, 320, (256, 64), (1152, 96)),
 )
-FIRST_BAND_FRAMES = 4
+FIRST_BAND_FRAMES = 5
 FIRST_BAND_SHIFT = 128
 
 # Rows that view A sends of its seam 1 band after the halt of case B. A block
@@ -492,6 +492,16 @@ def first_band_case():
         send(0, 3),
         send(1, 3),
         ("band", 0, 3, ROWS_CHECKED),
+        ("comment", "a core reset ends case B, so case C starts from zero priors"),
+        ("core_reset", 0, 3, ROWS_CHECKED, 0),
+        ("comment", "case C: view A alone loses the seam 0 band of frame 4 and sends its seam 1"),
+        ("comment", "band, which halts the block. View B sends the seam 0 band."),
+        ("start",),
+        send(0, 4),
+        send(1, 4),
+        ("wait", (0, 1)),
+        ("split", 1, 4, 0, 4, HALT_ROWS),
+        ("start",),
     ]
     return steps, {"lists": lists}
 
@@ -802,18 +812,18 @@ def check_halt(stitcher, extra):
 def check_first_band(stitcher, extra):
     solves = stitcher.solves
     lists = extra["lists"]
-    assert stitcher.band_skipped == 2
+    assert stitcher.band_skipped == 3
     assert [(band.seam, band.frame) for band in stitcher.bands] == [(0, 1), (0, 3)]
     assert [record.seam for record in solves] == [0, 1] * FIRST_BAND_FRAMES
     assert all(20 <= len(matches) <= 100 for matches in lists.values())
 
-    # Frame 1 starts from the frame 0 solutions across the halt. The core
-    # reset between the cases clears them, so frame 2 starts from zero.
-    for index in (2, 3):
+    # Frames 1 and 3 start from the solutions of the frame before, across
+    # the halt. The core resets between the cases clear them, so frames 2
+    # and 4 start from zero.
+    for index in (2, 3, 6, 7):
         assert np.array_equal(solves[index].result.prior, solves[index - 2].result.solution)
-    assert not solves[4].result.prior.any() and not solves[5].result.prior.any()
-    for index in (6, 7):
-        assert np.array_equal(solves[index].result.prior, solves[index - 2].result.solution)
+    for index in (4, 5, 8, 9):
+        assert not solves[index].result.prior.any()
 
     # The checked rows of each band tell its solution from that of the frame
     # before, and from a solve of its list from a zero prior

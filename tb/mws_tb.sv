@@ -15,7 +15,7 @@ module mws_tb;
   localparam int MAX_BANDS     = 4;
   localparam int MAX_ROWS      = MAX_BANDS * ROWS_PER_BAND;
   localparam int MAX_BEATS     = 4096;
-  localparam int MAX_SOLVES    = 8;
+  localparam int MAX_SOLVES    = 12;
   localparam int SRAM_MACROS   = 19;
 
   localparam logic [11:0] REG_ID            = 12'h000;
@@ -2153,6 +2153,12 @@ module mws_tb;
   localparam int VIEW_A_ROWS = 2;
   localparam int TAIL_BEAT   = 64;
 
+  // In case C view A's band of the wrong seam starts this many cycles after
+  // view B's band, so that the halt is timed from view A alone. The odd
+  // count puts its first beat on the other cfg_clk phase than in cases A
+  // and B.
+  localparam int VIEW_A_DELAY = 17;
+
   // Both lists of a frame go out in the background. A list held on tready
   // fails the run without ending it, so that the output is still checked.
   task automatic offer_frame_lists(input int frame, input int limit);
@@ -2198,6 +2204,27 @@ module mws_tb;
       fail($sformatf("IRQ_STATUS 0x%08h after %s", events, band));
   endtask
 
+  // Index of the last core_clk edge that was also a cfg_clk edge
+  int cfg_edge_cycle = 0;
+
+  always @(posedge cfg_clk)
+    cfg_edge_cycle <= cycle + 1;
+
+  // With every event enabled and none set before the band, irq rises at the
+  // edge that sets BAND_SKIPPED. That edge must be 4 or 5 edges after the
+  // handshake, whichever is a cfg_clk edge.
+  task automatic check_skip_latency(input string band, input int handshake);
+    int latency;
+    int expected;
+    latency  = irq_rise_cycle - handshake;
+    expected = ((handshake + 4 - cfg_edge_cycle) % 2 == 0) ? 4 : 5;
+    $display("BAND_SKIPPED set %0d core_clk edges after the first beat of %s, expected %0d", latency,
+             band, expected);
+    if (latency != expected)
+      fail($sformatf("BAND_SKIPPED set %0d core_clk edges after the first beat of %s, expected %0d",
+                     latency, band, expected));
+  endtask
+
   task automatic run_first_band();
     load_case("first_band");
     band_seam[0] = 0;
@@ -2212,6 +2239,7 @@ module mws_tb;
     output_quiet = 1'b1;
     start_bands(0, 1, HALT_ROWS, 0, 0, 0);
     wait_halt("band 1 of frame 0", STATUS_HALTED, 32'h0, 1'b0);
+    check_skip_latency("band 1 of frame 0", band_accept_cycle[0]);
     inputs_open = 1'b1;
     wait_bands_sent("band 1 of frame 0 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
     restart_after_halt("band 1 of frame 0", 32'h0);
@@ -2256,6 +2284,7 @@ module mws_tb;
       drive_bands(1, 2, 1, HALT_ROWS, 0, 0, 0);
     join_none
     wait_halt("view B band 1 of frame 2", STATUS_HALTED, 32'h0, 1'b0);
+    check_skip_latency("view B band 1 of frame 2", band_accept_cycle[1]);
     inputs_open = 1'b1;
     wait_bands_sent("bands of frame 2 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
     restart_after_halt("view B band 1 of frame 2", 32'h0);
@@ -2266,6 +2295,40 @@ module mws_tb;
     start_bands(3, 0, ROWS_PER_BAND, 0, 0, 0);
     wait_rows(ROWS_PER_BAND + ROWS_CHECKED);
     expect_in_step("band 0 of frame 3");
+
+    // A core reset in the stalled band ends case B
+    pulse_core_reset(32);
+    wait_cycles(12);
+    pixel_stop[0] = 1'b1;
+    pixel_stop[1] = 1'b1;
+    wait_bands_sent("band 0 of frame 3 after the core reset", 1000);
+    reset_watch = 1'b0;
+    axil_write(REG_IRQ_STATUS, IRQ_ALL);
+    expect_register("IRQ_STATUS after the second core reset", REG_IRQ_STATUS, 32'h0);
+    expect_register("STATUS after the second core reset", REG_STATUS, 32'h0);
+
+    // Case C: view A alone loses the seam 0 band of frame 4 and sends its
+    // seam 1 band, while view B sends the seam 0 band
+    start_frame(8);
+    output_quiet  = 1'b1;
+    pixel_stop[0] = 1'b0;
+    pixel_stop[1] = 1'b0;
+    fork
+      drive_bands(1, 4, 0, HALT_ROWS, 0, 0, 0);
+      begin
+        pixel_busy[0] = 1'b1;
+        wait_cycles(VIEW_A_DELAY);
+        drive_bands(0, 4, 1, HALT_ROWS, 0, 0, 0);
+      end
+    join_none
+    wait_halt("view A band 1 of frame 4", STATUS_HALTED, 32'h0, 1'b0);
+    check_skip_latency("view A band 1 of frame 4", band_accept_cycle[0]);
+    if (band_accept_cycle[0] - band_accept_cycle[1] != VIEW_A_DELAY)
+      fail($sformatf("first beats of frame 4 taken at cycles %0d (view A) and %0d (view B)",
+                     band_accept_cycle[0], band_accept_cycle[1]));
+    inputs_open = 1'b1;
+    wait_bands_sent("bands of frame 4 while halted", 2 * HALT_ROWS * BEATS_PER_ROW);
+    restart_after_halt("view A band 1 of frame 4", 32'h0);
   endtask
 
   // ===========================================================================

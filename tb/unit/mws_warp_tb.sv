@@ -28,13 +28,16 @@ module mws_warp_tb;
   int band_seam_list [4];
   int band_seam_b_list [4];
   // +skip sends band skip_band with the seam of the band before it, which
-  // halts the block; after the restart the first seam 0 band is warped.
-  // With +lost_b only view B does so, and view B starts that band
-  // VIEW_B_DELAY cycles after the output of the band before has ended.
+  // halts the block. Each later band that shows seam 1 on either view is
+  // the first band after a restart and halts the block again, and the
+  // first seam 0 band after the last restart is warped. With +lost_b only
+  // view B shows the wrong seam, and view B starts that band VIEW_B_DELAY
+  // cycles after the output of the band before has ended.
   bit skip_run;
   bit view_b_lost;
   int skip_band;
   int restart_band;
+  int halts_expected;
   // cycle at which each seam's solution becomes ready
   int ready_cycle [2];
   int seed;
@@ -78,6 +81,7 @@ module mws_warp_tb;
            && (band_seam_list[restart_band] != 0 || band_seam_b_list[restart_band] != 0)) begin
       restart_band++;
     end
+    halts_expected = restart_band - skip_band;
     void'($urandom(seed));
   end
 
@@ -518,6 +522,8 @@ module mws_warp_tb;
   bit halted = 1'b0;
   bit restarted = 1'b0;
   bit restart_started = 1'b0;
+  int restarts = 0;
+  int restart_beats [2] = '{0, 0};
 
   // band_skip returns both seams to IDLE, and they stay there while halted
   always @(posedge core_clk) begin
@@ -527,7 +533,7 @@ module mws_warp_tb;
       drive_seam_state_ready <= '0;
     end
     for (int seam = 0; seam < 2; seam++) begin
-      if (running && !(skip_seen && !restarted) && cycle >= ready_cycle[seam]
+      if (running && restarts == skipped && cycle >= ready_cycle[seam]
           && !seam_warping[seam]) begin
         drive_seam_state_ready[seam] <= 1'b1;
       end
@@ -581,15 +587,19 @@ module mws_warp_tb;
   initial begin
     @(posedge core_clk);
     if (skip_run && reset_cycle == 0) begin
-      while (band_skip !== 1'b1) @(posedge core_clk);
-      repeat (HALT_DELAY) @(posedge core_clk);
-      drive_running <= 1'b0;
-      halted = 1'b1;
-      $display("halt: running falls at cycle %0d", cycle);
-      repeat (HALT_CYCLES) @(posedge core_clk);
-      drive_running <= 1'b1;
-      restarted = 1'b1;
-      $display("halt: running rises at cycle %0d", cycle);
+      for (int halt = 0; halt < halts_expected; halt++) begin
+        while (band_skip !== 1'b1) @(posedge core_clk);
+        repeat (HALT_DELAY) @(posedge core_clk);
+        drive_running <= 1'b0;
+        halted = 1'b1;
+        $display("halt: running falls at cycle %0d", cycle);
+        repeat (HALT_CYCLES) @(posedge core_clk);
+        drive_running <= 1'b1;
+        restart_beats = '{0, 0};
+        restarts++;
+        restarted = 1'b1;
+        $display("halt: running rises at cycle %0d", cycle);
+      end
     end
   end
 
@@ -598,15 +608,18 @@ module mws_warp_tb;
       if (band_expected !== 1'b0) begin
         halt_error(0, "band_expected is not seam 0 after band_skip");
       end
-      if (band_start && !(restarted && running)) begin
-        halt_error(1, "a band started between band_skip and the restart");
+      if (band_start && !(restarts == halts_expected && running)) begin
+        halt_error(1, "a band started between the first band_skip and the last restart");
       end
-      if (band_start && restarted && running) begin
+      if (band_start && restarts == halts_expected && running) begin
         restart_started = 1'b1;
       end
     end
-    if (band_skip && (!skip_run || reset_cycle != 0 || skip_seen)) begin
+    if (band_skip && (!skip_run || reset_cycle != 0 || skipped >= halts_expected)) begin
       halt_error(2, "band_skip without a band of the unexpected seam");
+    end
+    if (band_skip && skipped > restarts) begin
+      halt_error(5, "band_skip again before the restart");
     end
     if (halted && !running) begin
       halt_age++;
@@ -618,6 +631,8 @@ module mws_warp_tb;
           halt_error(4, "a band is still held in the rings while halted");
         end
       end
+    end else begin
+      halt_age = 0;
     end
   end
 
@@ -627,20 +642,15 @@ module mws_warp_tb;
 
   int source_band [2] = '{0, 0};
   int source_beat [2] = '{0, 0};
-  int restart_beats [2] = '{0, 0};
 
-  // The skipped band goes on through the halt and for CUT_BEATS beats
-  // after the restart, and every band after it up to the restart band is
-  // cut to CUT_BEATS beats. All of these must be discarded.
+  // Band skip_band + n halts the block for the (n + 1)th time. It goes on
+  // through that halt and for CUT_BEATS beats after the restart that ends
+  // it, and those beats must be discarded.
   function automatic bit band_cut(int view);
-    if (!halted) begin
+    if (source_band[view] < skip_band || source_band[view] >= restart_band) begin
       return 1'b0;
     end
-    if (source_band[view] == skip_band) begin
-      return restart_beats[view] >= CUT_BEATS;
-    end
-    return source_band[view] > skip_band && source_band[view] < restart_band
-           && source_beat[view] >= CUT_BEATS;
+    return restarts > source_band[view] - skip_band && restart_beats[view] >= CUT_BEATS;
   endfunction
 
   function automatic logic [131:0] source_word(int view);
@@ -738,6 +748,7 @@ module mws_warp_tb;
 
   int output_band = 0;
   int output_beat = 0;
+  int output_skips = 0;
   int errors = 0;
   int band_first_cycle = 0;
   int band_cycles [4];
@@ -748,11 +759,14 @@ module mws_warp_tb;
       output_band = source_band[0] + 1;
       output_beat = 0;
     end
+    // The first band_skip follows the last output beat of the band before
+    // skip_band, and each later one comes before any beat of the restart band
     if (band_skip && skip_run && reset_cycle == 0) begin
-      if (output_band != skip_band || output_beat != 0) begin
-        $display("band_skip at output band %0d beat %0d", output_band, output_beat);
+      if (output_band != ((output_skips == 0) ? skip_band : restart_band) || output_beat != 0) begin
+        $display("band_skip %0d at output band %0d beat %0d", output_skips, output_band, output_beat);
         errors = errors + 1;
       end
+      output_skips++;
       output_band = restart_band;
     end
     if (m_pix_tvalid && m_pix_tready) begin
@@ -844,9 +858,9 @@ module mws_warp_tb;
       errors = errors + 1;
     end
     if (skip_run && reset_cycle == 0) begin
-      if (skipped != 1 || skip_events != 1) begin
-        $display("band_skip high %0d cycles and ev_band_skipped %0d, expected 1 and 1",
-                 skipped, skip_events);
+      if (skipped != halts_expected || skip_events != halts_expected) begin
+        $display("band_skip high %0d cycles and ev_band_skipped %0d, expected %0d and %0d",
+                 skipped, skip_events, halts_expected, halts_expected);
         errors = errors + 1;
       end
       if (started != skip_band + 1 || !restart_started) begin
@@ -854,8 +868,8 @@ module mws_warp_tb;
                  started, skip_band + 1);
         errors = errors + 1;
       end
-      if (!restarted) begin
-        $display("the block was not halted");
+      if (restarts != halts_expected) begin
+        $display("the block was halted %0d times, expected %0d", restarts, halts_expected);
         errors = errors + 1;
       end
       if (view_a_alone_started) begin
