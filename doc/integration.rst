@@ -87,7 +87,7 @@ between the two is timed inside the block as a single-cycle path, some one
 gate long, and no synchronizer stands between them, so the chip must hold
 the offset of the cfg_clk pin against the core_clk pin within the range of
 the following table. The range comes from the least setup and hold slack
-of the paths between the two clocks in sign-off run 55 on layout run 53, from
+of the paths between the two clocks in sign-off run 58 on layout run 56, from
 ``make clock-offset`` on that run's parasitics, one corner a session. A
 late cfg_clk pin takes its setup slack from the paths that cfg_clk launches
 and its hold slack from those that it captures, and an early one the
@@ -96,14 +96,15 @@ reverse.
 ======  ==========================  ==========================  ================================================
 Corner  cfg_clk late by at most     cfg_clk early by at most    Binding paths
 ======  ==========================  ==========================  ================================================
-SS      154.7 ps                    63.2 ps                     late: hold, reset synchronizer to
-                                                                core_in_reset_seen; early: setup, reset
-                                                                synchronizer to s_axil_rdata
-FF      30.8 ps                     46.3 ps                     late: hold, events_held to irq_status; early:
-                                                                hold, cfg_smooth to the solver's copy
+SS      142.2 ps                    80.9 ps                     late: hold, reset synchronizer to
+                                                                core_in_reset_seen; early: hold,
+                                                                cfg_drop_clear to the intake's copy
+FF      53.0 ps                     47.2 ps                     late: hold, outlier count to s_axil_rdata;
+                                                                early: hold, cfg_drop_clear to the intake's
+                                                                copy
 ======  ==========================  ==========================  ================================================
 
-The offset must therefore lie within 30.8 ps late and 46.3 ps early at
+The offset must therefore lie within 53.0 ps late and 47.2 ps early at
 every corner. The figures carry the constraints' 5% derates and clock
 uncertainties, and no margin beyond them.
 
@@ -111,50 +112,49 @@ core_clk runs from its pin on a trunk along the strip to a tap in each
 region, and each region's tree grows from its tap; cfg_clk runs through a
 line of the trunk's rule out and back before its own tree (Mesh-Warp Seam
 Stitcher plan, section 13). ``make clock-report`` gives their arrivals from
-the clock pins on the final layout of run 53, each the mean of the early
+the clock pins on the final layout of run 56, each the mean of the early
 and late arrival, in the following table.
 
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 Clock     Corner  Sinks        Least   Mean         Most    Spread       Port skew
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
-core_clk  SS      19,017 regs  388.6   412.0 ps     441.1   52.5 ps      17.9 ps
-core_clk  SS      19 SRAMs     374.2   400.2 ps     428.5   54.3 ps
-core_clk  FF      19,017 regs  246.4   282.7 ps     309.0   62.7 ps      31.7 ps
-core_clk  FF      19 SRAMs     247.6   278.3 ps     297.9   50.2 ps
-cfg_clk   SS      151 regs     412.3   422.8 ps     424.0   11.7 ps      2.2 ps
-cfg_clk   FF      151 regs     287.1   293.6 ps     295.3   8.2 ps       1.6 ps
+core_clk  SS      19,017 regs  401.8   420.1 ps     436.1   34.3 ps      14.6 ps
+core_clk  SS      19 SRAMs     370.8   397.3 ps     431.8   61.1 ps
+core_clk  FF      19,017 regs  258.4   288.5 ps     312.4   54.1 ps      26.0 ps
+core_clk  FF      19 SRAMs     255.0   272.6 ps     291.2   36.3 ps
+cfg_clk   SS      151 regs     414.8   423.1 ps     426.7   12.0 ps      4.7 ps
+cfg_clk   FF      151 regs     287.7   293.4 ps     296.8   9.1 ps       3.6 ps
 ========  ======  ===========  ======  ===========  ======  ===========  ===========
 
 Port skew is the sign-off clocks check's figure: the greatest distance of a
 register on a port path from the mean arrival of its clock (at most 37.0 ps
 for core_clk and 74.1 ps for cfg_clk), over 488 port registers of core_clk
-and 83 of cfg_clk, in sign-off run 55. The sign-off command's mean
-arrivals at SS, TT and FF are 412.0, 328.1 and 282.7 ps for core_clk and
-423.1, 339.8 and 293.7 ps for cfg_clk. The core_clk spread at SS misses
-the plan's 51.4 ps by 1.1 ps (``signoff/pending``). The 184 spare flops have their clock pins tied and are sinks
+and 83 of cfg_clk, in sign-off run 58. The sign-off command's mean
+arrivals at SS, TT and FF are 420.2, 334.7 and 288.5 ps for core_clk and
+423.4, 339.8 and 293.5 ps for cfg_clk. The 184 spare flops have their clock pins tied and are sinks
 of neither tree (section 14). The chip's clock tree must deliver both
 clocks to the block's pins aligned; the block's own insertion delay is
 inside its timing views.
 
 **The insertion delay moved against release 1.2, an interface change.**
-The registers now receive core_clk about 125 ps earlier at SS, so every
+The registers now receive core_clk about 117 ps earlier at SS, so every
 clock arc of the timing models moved, and a chip that balanced its own
 registers to release 1.2's arrival loses hold margin on the block's outputs
 by as much as the outputs moved. The models' clock tree paths at the
-smallest input transition, from ``make views`` on runs 34 and 53, are given
+smallest input transition, from ``make views`` on runs 34 and 56, are given
 in the following table in ps, as least and most.
 
 ========  =========================  =========================
-Corner    core_clk, 1.2 / run 53     cfg_clk, 1.2 / run 53
+Corner    core_clk, 1.2 / run 56     cfg_clk, 1.2 / run 56
 ========  =========================  =========================
-SS        480.6-566.0 / 355.7-438.9  565.2-593.5 / 396.5-418.4
-TT        367.8-432.5 / 282.9-348.3  418.7-438.1 / 320.4-336.8
-FF        303.9-361.1 / 235.8-309.2  332.3-347.1 / 278.7-292.4
+SS        480.6-566.0 / 352.1-434.2  565.2-593.5 / 398.9-421.6
+TT        367.8-432.5 / 282.4-354.6  418.7-438.1 / 321.8-339.5
+FF        303.9-361.1 / 244.9-312.4  332.3-347.1 / 279.3-294.5
 ========  =========================  =========================
 
 ``make compare-views`` against release 1.2 lists every moved arc by
 corner, clock and timing type, and passes only while each move lies in
-the range that ``doc/view_moves.txt`` states for it. On run 53 it fails:
+the range that ``doc/view_moves.txt`` states for it. On run 56 it fails:
 the listing still gives the moves of run 45, and where a port table's load
 axis changed, the comparison reads the two tables point by point (record
 Loss of Step and the DROP_COUNT Read in mws_top, section 5).

@@ -75,6 +75,9 @@ Run  Date        Record                          Stage reached        Setup WNS 
 53   2026-12-24  Loss of Step, sec. 2            final, GDS           +5.9 ps    0           +14.0 ps   0         0      45,620 um2
 54   2026-12-24  Loss of Step, sec. 3            sign-off, partial    +6.0 ps    0           +14.0 ps   0         0      45,620 um2
 55   2026-12-24  Loss of Step, sec. 3            final, sign-off      +6.0 ps    0           +14.0 ps   0         0      45,620 um2
+56   2026-12-25  First Band after START, sec. 2  final, GDS           +8.2 ps    0           +14.2 ps   0         0      45,744 um2
+57   2026-12-25  First Band after START, sec. 3  sign-off, partial    not timed  not timed   not timed  0         0      45,744 um2
+58   2026-12-25  First Band after START, sec. 3  final, sign-off      +8.9 ps    0           +14.2 ps   0         0      45,744 um2
 ===  ==========  ==============================  ===================  =========  ==========  =========  ========  =====  ==========
 
 Runs 2 to 4 time setup and hold with placement estimates and propagated
@@ -155,3 +158,12 @@ a sign-off run of the logic, timing and layout groups on it, stopped after
 the slack check to make room for run 55, the whole sign-off run with
 ``--record``, SIGNOFF PASS with 28 checks. From run 48 on, the area leaves out the tap cells as well as
 the fillers.
+
+Runs 56 to 58 are recorded in The First Band after START in mws_top. Run
+56 lays out the RTL in which a view waiting for its first band after START
+takes any band start, from an empty build folder at the Makefile's thread
+counts; it is the layout of the candidate. Run 57 is a whole sign-off run
+on it, stopped after its first 17 checks had passed to make room for run
+58, the whole run with ``--record``, SIGNOFF PASS with 28 checks; run 58's
+setup is the worst at SS and its hold the worst over all corners in both
+modes.

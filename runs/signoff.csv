@@ -3,19 +3,19 @@ mws_top,bench_band_cycles,491520
 mws_top,bench_load_end_ns,386402
 mws_top,bench_load_start_ns,22179
 mws_top,bench_solve_cycles,29285
-mws_top,cell_area_um2,19581.3
+mws_top,cell_area_um2,19705.1
 mws_top,core_area_um2,73483.6
 mws_top,die_area_um2,75059.4
 mws_top,excepted_endpoints,1406
 mws_top,exceptions,10
-mws_top,hold_slack_ns,0.014009
+mws_top,hold_slack_ns,0.014169
 mws_top,max_delays_ns,7.2221
 mws_top,period_ns,0.7407
-mws_top,power_mw,119.29
-mws_top,setup_slack_ns,0.005994
-mws_top,synth_cells,100231
+mws_top,power_mw,119.199
+mws_top,setup_slack_ns,0.008944
+mws_top,synth_cells,100391
 mws_top,timed_endpoints,83179
-mws_top,wire_length_um,1.12355e+06
+mws_top,wire_length_um,1.11555e+06
 mws_top_eco,bench_band_cycles,491520
 mws_top_eco,bench_load_end_ns,386402
 mws_top_eco,bench_load_start_ns,22179
